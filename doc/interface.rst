@@ -154,9 +154,18 @@ Case                                             Outcome
 ================================================ ==========================================
 Read and write of one register in one cycle      The read returns the value before the
                                                  write.
-Write 1 to clear a sticky bit, and a new error   The bit stays set. A clear takes effect
-of that bit on the same ``clk`` edge             about three ``clk`` cycles after the
-                                                 write is accepted.
+Write 1 to clear a sticky bit, and a new error   The bit stays set. Counted from the
+of that bit on the same ``clk`` edge             ``axil_clk`` edge that accepts the write
+                                                 as ``clk`` edge 0, the clear acts on edge
+                                                 3. An error is registered on the edge
+                                                 after its pixel is accepted, so a pixel
+                                                 accepted on edge 2 or later keeps the
+                                                 bit set and one accepted on edge 1 or
+                                                 earlier is cleared. A read of STATUS
+                                                 accepted on the next ``axil_clk`` edge
+                                                 (edge 2) still returns the bit, and one
+                                                 accepted from edge 4 on returns it
+                                                 cleared.
 Settings write and a start of frame on the same  The frame gets the old value, the next
 edge                                             frame the new one.
 RESTART and a start of frame on the same edge    That frame is not a first frame; the
