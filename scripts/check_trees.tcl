@@ -63,31 +63,98 @@ sta::find_timing_cmd 1
 
 # Measure each clock pin of the registers and macros. A pin's insertion delay is the midpoint of its early and
 # late arrival, because the 5% derate of the constraints moves the two apart.
+# Return the clock gate nearest above a register's clock pin, through the tree's buffers; "ungated" for a pin
+# whose buffers lead back to the port, and "macro" for a macro's pin
+proc clock_group {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        return macro
+    }
+    set net [$iterm getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ungated
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*lgcp* $master]} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            error "clock pin [get_full_name $pin] is driven by [$inst getName] ($master), neither a buffer nor a gate"
+        }
+        set net [$input getNet]
+    }
+}
+
+# Midpoint of a pin's early and late arrival of a clock's rising edge, or an empty string
+proc pin_arrival {pin clock} {
+    set edge [[sta::find_clock $clock] time rise]
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+        if {$path eq "NULL" || ![regexp " $clock \\^ \\(clock prop\\)" [$path tag]]} {
+            return ""
+        }
+        lappend times [sta::time_sta_ui [expr {[$path arrival] - $edge}]]
+    }
+    return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+# Write one table row a clock gate: the gate's own arrival, and its sinks' count, minimum, mean and maximum
+proc write_groups {file clock groups} {
+    set rows {}
+    dict for {group values} $groups {
+        set values [lsort -real $values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set own ""
+        if {$group ni {ungated macro}} {
+            set own [pin_arrival [get_pins $group/CLK] $clock]
+            if {$own eq ""} {
+                error "clock gate $group has no propagated $clock arrival"
+            }
+            set own [format %.3f $own]
+        }
+        lappend rows [list $group $own [llength $values] [lindex $values 0] $mean [lindex $values end]]
+    }
+    foreach row [lsort -real -index 5 -decreasing $rows] {
+        lassign $row group own count minimum mean maximum
+        puts $file [format "%-8s %-48s %7s %5d %7.3f %7.3f %7.3f %7.3f" $clock $group $own $count $minimum $mean \
+            $maximum [expr {$maximum - $minimum}]]
+    }
+}
+set table ""
+if {[info exists ::env(TREES_TABLE)]} {
+    set table [open $::env(TREES_TABLE) w]
+    puts $table "# Clock gates of $database at the $corner corner, insertion delay in ns (midpoint of early and late)"
+    puts $table [format "%-8s %-48s %7s %5s %7s %7s %7s %7s" clock gate gate sinks min mean max spread]
+}
+
 set means {}
 foreach clock {clk axil_clk} {
-    set edge [[sta::find_clock $clock] time rise]
+    set groups {}
     set delays {}
     set unclocked {}
     foreach pin [all_registers -clock_pins -clock $clock] {
-        set vertex [lindex [$pin vertices] 0]
-        set times {}
-        foreach side {min max} {
-            set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
-            if {$path eq "NULL" || ![regexp " $clock \\^ \\(clock prop\\)" [$path tag]]} {
-                break
-            }
-            lappend times [sta::time_sta_ui [expr {[$path arrival] - $edge}]]
-        }
-        if {[llength $times] != 2} {
+        set delay [pin_arrival $pin $clock]
+        if {$delay eq ""} {
             lappend unclocked [get_full_name $pin]
             continue
         }
-        lappend delays [list [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}] [get_full_name $pin]]
+        lappend delays [list $delay [get_full_name $pin]]
+        dict lappend groups [clock_group $pin] [lindex $delays end 0]
     }
     if {![llength $delays] || [llength $unclocked]} {
         item "$stage $corner $clock tree" 0 "[llength $delays] pins measured, [llength $unclocked] without a\
             propagated $clock arrival [lrange $unclocked 0 2]"
         continue
+    }
+
+    if {$table ne ""} {
+        write_groups $table $clock $groups
     }
 
     # Summarize the tree

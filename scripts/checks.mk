@@ -64,7 +64,7 @@ trees:
 	        if [ $$stage = final ]; then spef=$(FLOW_BUILD)/final_$$([ $$corner = slow ] && echo max || echo min).spef; fi; \
 	        echo "Clock trees of $$stage at the $$corner corner"; \
 	        TREES_DB=$(FLOW_BUILD)/$$stage.odb TREES_STAGE=$$stage TREES_CORNER=$$corner TREES_SPEF=$$spef \
-	            $(TREES_RUN) | tee $(CHECKS_BUILD)/trees/$${stage}_$$corner.log || failed=1; \
+	            TREES_TABLE=$(CHECKS_BUILD)/trees/$${stage}_$${corner}_gates.txt $(TREES_RUN) | tee $(CHECKS_BUILD)/trees/$${stage}_$$corner.log || failed=1; \
 	    done; \
 	done; \
 	for stage in $(TREES_STAGES); do grep -h '^\(PASS\|FAIL\)' $(CHECKS_BUILD)/trees/$${stage}_*.log; done; \
