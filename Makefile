@@ -60,3 +60,8 @@ own-checks: xcheck xcheck-bad hd hd-bad scan-sim scan-sim-bad outline outline-ba
 
 clean:
 	rm -rf build/flow build/signoff
+
+# hand-off views load check, hold repair classes, and the write 1 to clear edge check
+include scripts/views.mk
+include scripts/hold.mk
+include tests/w1c.mk

@@ -520,24 +520,64 @@ pins. TopMetal2 is left to the chip. The static drop limit is 2% per rail
 Clock trees
 -----------
 
-``clk`` and ``axil_clk`` are built as two trees from their own pins. Each
-leaf drives at most 8 sinks, the kit's fanout limit. The five macro clock pins
-hang on the register tree at the level of the clock gates, each through a
-buffer placed at the macro. Paths cross between the two clocks, so the
-earlier tree is delayed at its root until the mean insertion delays of the
-two trees match. The targets are:
+``clk`` and ``axil_clk`` are built as two trees from their own pins. Every
+register is clocked through exactly one clock gate and one leaf buffer. Each
+gate of the RTL is cloned after placement until every copy drives at most 8
+registers within 150 um (width plus height), and each copy drives its
+registers through one ``sg13g2_buf_4`` placed with it. The tree builder then
+sees the gates as one set of equal sinks, which it balances together, and the
+leaf buffer keeps the gate's delay independent of its load and the clock slew
+at the registers well under the 150 ps that the limits allow at the typical
+corner. The tree is built only down to the gates, with at most 8 sinks a leaf
+(the kit's fanout limit) and a buffer every 300 um.
+
+The five macro clock pins hang on the leaf nets that drive the gates, each
+through an ``sg13g2_buf_8`` placed at the macro, so that a macro is clocked at
+the same time as the registers. The SRAM read paths have 0.67 ns and the
+macro input paths 0.31 ns of setup slack with the macros 0.5 ns early (run 8),
+so no designed offset is needed either way.
+
+The builder's leaves still differ by up to 0.5 ns, from their wire and load.
+After the build, every gate or macro whose sinks' mean arrival lies more than
+100 ps before the latest one's is given an ``sg13g2_buf_1`` in front of its
+clock pin, one a pass, for up to six passes. Paths cross between the two
+clocks, so the earlier tree is then delayed at its root until the mean
+insertion delays of the two trees match.
+
+The insertion delay follows from the die. The ``clk`` pin sits in the south
+channel mouth, about 700 um from the core center, and the farthest gates lie
+about 980 um west or east and 700 um north or south of it, so the tree spans
+about 2.4 mm from the pin to a leaf. At the slow corner an ``sg13g2_buf_8``
+stage with 300 um of wire takes 0.15 to 0.26 ns, the gate 0.16 ns and the leaf
+buffer 0.20 ns (run 9). The estimate at the slow corner is therefore:
+
+============================================== ==========
+Part                                           Delay
+============================================== ==========
+port driver and two repeaters to the root      0.70 ns
+five tree levels over 1.7 mm                   0.95 ns
+leaf cluster buffer                            0.19 ns
+clock gate and leaf buffer                     0.36 ns
+total                                          2.20 ns
+============================================== ==========
+
+The target adds 10% for routing. The fast corner runs at about half the slow
+delays. The targets are:
 
 =============================================== ====================================
 Figure                                          Target
 =============================================== ====================================
+mean insertion delay of each tree               at most 2.4 ns at the slow corner and
+                                                1.2 ns at the fast corner
 mean insertion delay, ``clk`` against           within 150 ps at the slow and fast
 ``axil_clk``                                    corners
 skew inside one tree, registers and macros      at most 300 ps at the slow corner
 =============================================== ====================================
 
 The 150 ps equals the pin skew that the chip may leave between the two clocks.
-The 300 ps is under 4% of the core period. ``make trees`` measures both on the
-clock tree database and on the final one with its extracted parasitics.
+The 300 ps is under 4% of the core period. ``make trees`` measures all three
+on the clock tree database and on the final one with its extracted
+parasitics.
 
 Scan
 ----

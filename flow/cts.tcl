@@ -20,9 +20,92 @@ foreach port {clk axil_clk} {
 }
 puts "Macro clock pins held back: [llength $macro_pins]"
 
-# Build both trees, with at most 8 sinks a leaf for the kit's fanout limit
+# Split a list of {iterm x y} into groups of at most 8 that span at most the given width and height together,
+# by halving along the longer side
+proc location_groups {items span} {
+    set count [llength $items]
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= 8 && ($count == 1 || $width + $height <= $span)} {
+        return [list $items]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+    set groups [expr {max(2, ($count + 7) / 8)}]
+    set first [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+    return [concat [location_groups [lrange $sorted 0 [expr {$first - 1}]] $span] \
+        [location_groups [lrange $sorted $first end] $span]]
+}
+
+# Clone each clock gate until every copy drives at most 8 registers of its own through one buffer, both placed at
+# the registers' center. All registers then sit at the same depth below the gates, which the builder balances as one
+# set of sinks, instead of behind subtrees of 1 to 5 levels that it can only pad against each other. The buffer keeps
+# the gate's delay independent of its load and the clock edge at the registers sharp.
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set clones 0
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach gate [$block getInsts] {
+    set master [$gate getMaster]
+    if {![string match sg13g2_*lgcp* [$master getName]]} {
+        continue
+    }
+    set output [$gate findITerm GCLK]
+    set loads [lmap iterm [[$output getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]] : [continue]}
+    }]
+    set groups [location_groups $loads [expr {$::env(GATE_GROUP_SPAN) * $units}]]
+    foreach group $groups {
+        if {$group eq [lindex $groups 0]} {
+            set copy $gate
+            set sinks [$output getNet]
+        } else {
+            set copy [odb::dbInst_create $block $master "[$gate getName]_clone_$clones"]
+            foreach pin {CLK GATE SCE} {
+                set net [[$gate findITerm $pin] getNet]
+                if {$net ne "NULL"} {
+                    [$copy findITerm $pin] connect $net
+                }
+            }
+            set sinks [odb::dbNet_create $block "[$copy getName]_sinks"]
+            $sinks setSigType CLOCK
+            foreach entry $group {
+                set iterm [lindex $entry 0]
+                $iterm disconnect
+                $iterm connect $sinks
+            }
+            incr clones
+        }
+
+        # Put the leaf buffer between the copy and its registers
+        set buffer [odb::dbInst_create $block $leaf_master "[$copy getName]_leaf"]
+        set leaf [odb::dbNet_create $block "[$copy getName]_gclk"]
+        $leaf setSigType CLOCK
+        [$copy findITerm GCLK] disconnect
+        [$copy findITerm GCLK] connect $leaf
+        [$buffer findITerm A] connect $leaf
+        [$buffer findITerm X] connect $sinks
+        set x [expr {int([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / [llength $group])}]
+        set y [expr {int([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 2 }]] / [llength $group])}]
+        foreach inst [list $copy $buffer] {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+puts "Clock gate clones: $clones"
+global_connect
+detailed_placement
+
+# Buffer the enables and test enables that now fan out to the clones
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Build both trees down to the gates, with at most 8 sinks a leaf for the kit's fanout limit; the gates' own nets
+# need no tree
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
-    -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -clk_nets {clk axil_clk} -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -apply_ndr none
 
@@ -42,7 +125,10 @@ proc gate_nets {port} {
             incr loads
             set master [[$iterm getInst] getMaster]
             if {[string match sg13g2_buf_* [$master getName]]} {
-                lappend pending [[[$iterm getInst] findITerm X] getNet]
+                set next [[[$iterm getInst] findITerm X] getNet]
+                if {$next ne "NULL"} {
+                    lappend pending $next
+                }
             } elseif {[string match sg13g2_*lgcp* [$master getName]]} {
                 incr gates
             }
@@ -118,37 +204,24 @@ proc tree_nets {port} {
     return $found
 }
 
-# Split tree nets with more than 8 loads, which the builder leaves where a fence region narrows the clusters, into
-# groups of 8 by location, each behind a buffer at the group's center
-set split 0
-foreach pass {1 2 3} {
-    foreach net [concat [tree_nets clk] [tree_nets axil_clk]] {
-        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-        if {[llength $loads] <= 8} {
-            continue
-        }
-        set sorted [lsort -integer -index 1 [lmap iterm $loads { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]]
-        set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
-        for {set index 0} {$index < [llength $sorted]} {incr index 8} {
-            set group [lrange $sorted $index [expr {$index + 7}]]
-            set x [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / [llength $group] / $units}]
-            set y [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 2 }]] / [llength $group] / $units}]
-            set pins [lmap entry $group {
-                set iterm [lindex $entry 0]
-                get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            }]
-            set name "clock_split_$split"
-            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name $name -net_name ${name}_net \
-                -location [list $x $y]
-            incr split
-        }
+# Stop on a tree net with more than 8 loads, which the kit's fanout limit forbids
+foreach net [concat [tree_nets clk] [tree_nets axil_clk]] {
+    set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
+    if {$loads > 8} {
+        error "clock net [$net getName] has $loads loads"
     }
 }
-puts "Clock split buffers: $split"
 detailed_placement
 
 # Time with the built trees, and measure each tree's mean insertion delay at the slow corner
 set_propagated_clock [all_clocks]
+
+# Delay the early gates and macros against the latest, because the gates' loads and the tree's leaves differ
+source flow/balance_gates.tcl
+foreach clock {clk axil_clk} {
+    balance_gates $clock $::env(GATE_BALANCE_TOLERANCE) 6 ${clock}_gate_balance
+}
+
 proc tree_latency {clock} {
     estimate_parasitics -placement
     mean_clock_arrival $clock slow

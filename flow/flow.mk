@@ -46,11 +46,13 @@ STITCH_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # Clock trees: at most 8 sinks a leaf for the kit's fanout limit of 8
 CTS_CLUSTER_SIZE ?= 8
-CTS_CLUSTER_DIAMETER ?= 60
-CTS_BUF_DISTANCE ?= 100
+CTS_CLUSTER_DIAMETER ?= 150
+CTS_BUF_DISTANCE ?= 300
 CLOCK_WIRE_LENGTH ?= 400
 HOLD_MARGIN ?= 0.05
-CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CLOCK_WIRE_LENGTH HOLD_MARGIN \
+GATE_GROUP_SPAN ?= 150
+GATE_BALANCE_TOLERANCE ?= 0.1
+CTS_SETTINGS = GATE_GROUP_SPAN GATE_BALANCE_TOLERANCE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CLOCK_WIRE_LENGTH HOLD_MARGIN \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # Routing: signals on Metal1 to Metal5; plain fill, because decap cells break Metal1 spacing in the kit's deck
@@ -94,7 +96,10 @@ drt: $(FLOW_BUILD)/routed.odb
 eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
-views: $(FLOW_BUILD)/views/dhz_slow.lib $(FLOW_BUILD)/views/dhz_fast.lib $(FLOW_BUILD)/views/dhz.lef
+VIEWS = $(FLOW_BUILD)/views
+VIEW_SESSION_FILES = $(addprefix $(VIEWS)/,dhz.gds dhz.lef dhz.v dhz_pins.txt dhz_max.spef dhz_min.spef dhz_func.sdc)
+VIEW_FILES = $(VIEW_SESSION_FILES) $(addprefix $(VIEWS)/,dhz_shift.sdc dhz_slow.lib dhz_fast.lib)
+views: $(VIEW_FILES)
 
 # Stage stamps, rewritten only when their inputs' content changes
 $(FLOW_BUILD)/synth.hash: flow-force
@@ -121,7 +126,7 @@ $(FLOW_BUILD)/stitch.hash: $(FLOW_BUILD)/place.hash flow-force
 	    $(call flow_env,$(STITCH_SETTINGS))
 
 $(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/stitch.hash flow-force
-	@$(FLOW_HASH) $@ $< flow/cts.tcl flow/open_stage.tcl flow/routing.tcl $(FLOW_SDC) -- \
+	@$(FLOW_HASH) $@ $< flow/cts.tcl flow/balance_gates.tcl flow/open_stage.tcl flow/routing.tcl $(FLOW_SDC) -- \
 	    $(call flow_env,$(CTS_SETTINGS))
 
 $(FLOW_BUILD)/grt.hash: $(FLOW_BUILD)/cts.hash flow-force
@@ -140,9 +145,10 @@ $(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/eco.hash flow-force
 	@$(FLOW_HASH) $@ $< flow/final.tcl flow/open_stage.tcl $(FLOW_SDC) -- \
 	    $(call flow_env,$(FINAL_SETTINGS))
 
-$(FLOW_BUILD)/views.hash: $(FLOW_BUILD)/final.hash flow-force
-	@$(FLOW_HASH) $@ $< flow/views.tcl flow/views_liberty.tcl flow/open_stage.tcl constraints/*.sdc -- \
-	    $(call flow_env,FILL_CELLS)
+# The views follow the final database's content, parasitics and layout, not only the final stage's inputs
+$(FLOW_BUILD)/views.hash: $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow-force
+	@$(FLOW_HASH) $@ $< $(addprefix $(FLOW_BUILD)/,final.odb final_max.spef final_min.spef final.gds) \
+	    flow/views.tcl flow/views_liberty.tcl flow/open_stage.tcl constraints/*.sdc -- $(call flow_env,FILL_CELLS)
 
 # Synthesis in ORFS, redone from scratch because ORFS itself follows dates
 $(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.hash
@@ -196,12 +202,17 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.hash | $(FLOW_BUILD)/final.odb
 	$(FLOW_ORFS) do-gds
 	cp $(FLOW_RESULTS)/6_final.gds $@
 
-# Views: abstract, netlist, constraints, parasitics and pin order in one session, then Liberty one corner a session,
-# because with both corners loaded the fast model takes the slow clock to output
-$(FLOW_BUILD)/views/dhz.lef: $(FLOW_BUILD)/views.hash | $(FLOW_BUILD)/final.odb
+# Views: functional constraints, abstract, netlist, layout, parasitics and pin order in one session, the shift
+# constraints in a second, then Liberty one corner a session, because with both corners loaded the fast model takes
+# the slow clock to output
+$(VIEW_SESSION_FILES) &: $(FLOW_BUILD)/views.hash
 	$(call flow_run,views,FILL_CELLS)
 
-$(FLOW_BUILD)/views/dhz_%.lib: $(FLOW_BUILD)/views.hash | $(FLOW_BUILD)/final.odb
+$(VIEWS)/dhz_shift.sdc: $(FLOW_BUILD)/views.hash
+	$(FLOW_OPENROAD) VIEW_MODE=shift openroad -exit -no_init -threads $(FLOW_THREADS) \
+	    -log $(FLOW_BUILD)/logs/views_shift.log flow/views.tcl
+
+$(VIEWS)/dhz_%.lib: $(FLOW_BUILD)/views.hash
 	$(FLOW_OPENROAD) VIEW_CORNER=$* openroad -exit -no_init -threads $(FLOW_THREADS) \
 	    -log $(FLOW_BUILD)/logs/views_$*.log flow/views_liberty.tcl
 

@@ -1,4 +1,4 @@
-# Hand-off views of dhz: abstract, netlist, constraints and pin order
+# Hand-off views of dhz: constraints, abstract, netlist, layout, parasitics and pin order
 
 source flow/open_stage.tcl
 open_stage $::env(FLOW_BUILD)/final.odb
@@ -6,20 +6,27 @@ set block [ord::get_db_block]
 set views $::env(FLOW_BUILD)/views
 file mkdir $views
 
+# Write one mode's constraints flat, with budgets from this layout's tree. A session takes one mode only, because
+# the budgets of a second mode read into the same session lose their reference pins.
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set ::clock_tree_built 1
+read_sdc constraints/dhz_$mode.sdc
+write_sdc -no_timestamp $views/dhz_$mode.sdc
+puts "Wrote $views/dhz_$mode.sdc"
+if {$mode ne "func"} {
+    exit
+}
+
 # Write the abstract with the occupied layers blocked
 write_abstract_lef -bloat_occupied_layers $views/dhz.lef
 
 # Write the scan-inserted netlist without fill
 write_verilog -remove_cells $::env(FILL_CELLS) $views/dhz.v
 
-# Write the functional constraints flat, with budgets from this layout's tree
-set ::clock_tree_built 1
-read_sdc constraints/dhz_func.sdc
-write_sdc -no_timestamp $views/dhz_func.sdc
-
-# Copy the parasitics of the final extraction
-foreach corner {max min} {
-    file copy -force $::env(FLOW_BUILD)/final_$corner.spef $views/dhz_$corner.spef
+# Copy the parasitics of the final extraction and the layout, dated now so that make sees them as made here
+foreach {source target} [list final_max.spef dhz_max.spef final_min.spef dhz_min.spef final.gds dhz.gds] {
+    file copy -force $::env(FLOW_BUILD)/$source $views/$target
+    file mtime $views/$target [clock seconds]
 }
 
 # List the pins by edge, each edge in order: west and east from south to north, north and south from west to east

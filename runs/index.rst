@@ -20,4 +20,5 @@ Run   Stage        CANDIDATES WNS (ns) TNS (ns)  Hold (ns) Overflow  DRC   Cell 
 7     sign-off     4          -0.042   -0.042    +0.096    0         0     1,078,947       05-signoff.rst
 7     sign-off     4          +0.122   0.000     +0.095    0         0     1,079,138       05-signoff.rst
 8     sign-off     4          +0.122   0.000     +0.095    0         0     1,079,138       05-signoff.rst
+10    sign-off     4          +0.052   0.000     +0.057    0         0     1,080,790       06-closure.rst
 ===== ============ ========== ======== ========= ========= ========= ===== =============== ======================

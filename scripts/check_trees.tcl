@@ -25,6 +25,9 @@ proc figure {name value} {
 set match_limit 0.150
 set skew_limit 0.300
 
+# Mean insertion delay of each tree, from the plan's estimate for this die with 10% for routing
+set insertion_limits {slow 2.4 fast 1.2}
+
 # Read one corner's Liberty and the database, one corner a session
 set database $::env(TREES_DB)
 set stage $::env(TREES_STAGE)
@@ -177,6 +180,9 @@ foreach clock {clk axil_clk} {
     figure ${prefix}_mean_clock_arrival_ns [format %.3f [mean_clock_arrival $clock]]
     set detail [format "%d sinks, mean %.3f ns, min %.3f ns at %s, max %.3f ns at %s, skew %.3f ns" \
         [llength $delays] $mean $minimum $first $maximum $last $skew]
+    set insertion_limit [dict get $insertion_limits $corner]
+    item "$stage $corner $clock insertion" [expr {$mean <= $insertion_limit}] \
+        [format "mean %.3f ns, limit %.3f ns" $mean $insertion_limit]
     if {$corner eq "slow"} {
         item "$stage $corner $clock skew" [expr {$skew <= $skew_limit}] "$detail, limit [format %.3f $skew_limit] ns"
     } else {

@@ -70,7 +70,8 @@ trees:
 	for stage in $(TREES_STAGES); do grep -h '^\(PASS\|FAIL\)' $(CHECKS_BUILD)/trees/$${stage}_*.log; done; \
 	exit $$failed
 
-# The match must fail at both corners on a copy of the tree database with 20 buffers at the axil_clk root
+# The match and the axil_clk insertion delay must fail at both corners on a copy of the tree database with 20
+# buffers at the axil_clk root
 trees-bad:
 	@mkdir -p $(CHECKS_BUILD)/cases
 	TREES_GOOD_DB=$(FLOW_BUILD)/cts.odb TREES_DB=$(CHECKS_BUILD)/cases/clock_root_buffers.odb \
@@ -79,4 +80,5 @@ trees-bad:
 	    ! TREES_DB=$(CHECKS_BUILD)/cases/clock_root_buffers.odb TREES_STAGE=cts TREES_CORNER=$$corner \
 	        $(TREES_RUN) | tee $(CHECKS_BUILD)/cases/clock_root_buffers_$$corner.log || exit 1; \
 	    grep "^FAIL cts $$corner tree match:" $(CHECKS_BUILD)/cases/clock_root_buffers_$$corner.log || exit 1; \
+	    grep "^FAIL cts $$corner axil_clk insertion:" $(CHECKS_BUILD)/cases/clock_root_buffers_$$corner.log || exit 1; \
 	done

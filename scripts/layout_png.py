@@ -1,4 +1,4 @@
-"""Draw a placed or routed DEF of dhz as a PNG: standard cells, macros, pins and the outline."""
+"""Draw a placed or routed DEF of dhz as a PNG: standard cells, clock tree cells, macros, pins and the outline."""
 
 import os
 import sys
@@ -12,7 +12,12 @@ MACROS = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", 
 
 # fill and frame colors of the picture's layers
 STYLE = {"die": (None, 0x000000), "cells": (0x8fb3e8, 0x8fb3e8), "macros": (0x9a9a9a, 0x404040),
-         "pins": (0xd02020, 0xd02020)}
+         "clock": (0xe07000, 0xe07000), "pins": (0xd02020, 0xd02020)}
+
+# Fill cells cover the whole core once routed, so they are left out
+FILL = re.compile(r"sg13g2_(fill|decap)_")
+CLOCK_MASTER = re.compile(r"sg13g2_\w*lgcp")
+CLOCK_NAME = re.compile(r"^(clkbuf_|.*_leaf$|.*_gate_balance|.*clk_macro)")
 
 
 def lef_sizes():
@@ -36,8 +41,8 @@ def read(source):
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
     components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
-    placed = [(master, float(x) / units, float(y) / units, orient) for master, x, y, orient in
-              re.findall(r"^\s*- \S+ (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \) (\S+)", components, re.M)]
+    placed = [(name, master, float(x) / units, float(y) / units, orient) for name, master, x, y, orient in
+              re.findall(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \) (\S+)", components, re.M)]
     pins = []
     for body in re.findall(r"^\s*- \S+ \+ NET .*?;", re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1), re.M | re.S):
         rect = re.search(r"LAYER \S+ \( (\S+) (\S+) \) \( (\S+) (\S+) \)", body)
@@ -60,14 +65,16 @@ def main():
     picture.dbu = 0.001
     cell = picture.create_cell("dhz")
     layers = {name: picture.layer(index + 1, 0) for index, name in enumerate(STYLE)}
-    counts = {"cells": 0, "macros": 0}
-    for master, x, y, orient in placed:
-        if master not in sizes:
+    counts = {"cells": 0, "clock": 0, "macros": 0}
+    for name, master, x, y, orient in placed:
+        if master not in sizes or FILL.match(master):
             continue
         width, height = sizes[master]
         if orient in ("W", "E", "FW", "FE"):
             width, height = height, width
         kind = "macros" if master.startswith("RM_IHPSG13_") else "cells"
+        if CLOCK_MASTER.match(master) or CLOCK_NAME.match(name.replace("\\", "")):
+            kind = "clock"
         cell.shapes(layers[kind]).insert(db.DBox(x, y, x + width, y + height))
         counts[kind] += 1
     if counts["cells"] == 0 or counts["macros"] == 0:
@@ -95,7 +102,8 @@ def main():
         iterator.next()
     view.zoom_fit()
     view.save_image(target, 1600, 1160)
-    print(f"layout_png: {counts['cells']} cells and {counts['macros']} macros drawn into {target}")
+    print(f"layout_png: {counts['cells']} cells, {counts['clock']} clock tree cells and {counts['macros']} macros "
+          f"drawn into {target}")
 
 
 if __name__ == "__main__":

@@ -24,5 +24,18 @@ hd:
 hd-bad: hd
 	PYTHON=$(PYTHON) bash tests/hd/run.sh --bad
 
+# The pair on a netlist, by default the final one, with cell models from the kit's typical Liberty. HD_CELLS=verilog
+# takes the kit's Verilog cell models instead.
+HD_NETLIST ?= $(FLOW_BUILD)/final.v
+HD_CELLS ?= liberty
+
+.PHONY: hd-netlist hd-netlist-bad
+
+hd-netlist:
+	HD_CELLS=$(HD_CELLS) PYTHON=$(PYTHON) bash tests/hd/run.sh --netlist $(HD_NETLIST)
+
+hd-netlist-bad:
+	HD_CELLS=$(HD_CELLS) PYTHON=$(PYTHON) bash tests/hd/run.sh --netlist $(HD_NETLIST) --bad
+
 tests-clean:
-	rm -rf build/xcheck build/hd
+	rm -rf build/xcheck build/hd build/hd_netlist

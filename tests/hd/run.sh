@@ -1,21 +1,53 @@
 #!/usr/bin/env bash
 # 1280x720 frame pair on the dhz testbench
 # Usage: tests/hd/run.sh [--bad | --judge LOG | --gen]
+#        tests/hd/run.sh --netlist FILE [--bad | --case NAME]
 set -uo pipefail
+
+# resolve the netlist before leaving the caller's folder
+NETLIST=""
+if [[ "${1:-}" == "--netlist" ]]; then
+    if [[ -z "${2:-}" ]]; then
+        echo "usage: tests/hd/run.sh --netlist FILE [--bad | --case NAME]"
+        exit 2
+    fi
+    NETLIST=$(realpath -m -- "$2")
+    shift 2
+fi
 
 cd "$(dirname "$0")/../.."
 
-BUILD="${HD_BUILD:-build/hd}"
-CASES="$BUILD/cases"
 PYTHON="${PYTHON:-python3}"
-THREADS=3
 WIDTH=1280
 HEIGHT=720
 PIXELS=$((2 * WIDTH * HEIGHT))
 PIXELS_MAX=$((1 << 21))
-PROGRESS=$((PIXELS / 20))
-SRAM="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+KIT="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref"
+SRAM="$KIT/sg13g2_sram/verilog"
+TIME_LIMIT="${HD_TIME_LIMIT:-3600}"
+
+# The netlist runs from random flop and memory states at a fixed thread count, so that its run time can be compared
+# between builds
+if [[ -n "$NETLIST" ]]; then
+    TAG=hd-netlist
+    BUILD="${HD_BUILD:-build/hd_netlist}"
+    THREADS=4
+    CELLS="${HD_CELLS:-liberty}"
+    PROGRESS=$((PIXELS / 100))
+    RUN_OPTIONS=(+verilator+seed+1 +verilator+rand+reset+2)
+else
+    TAG=hd
+    BUILD="${HD_BUILD:-build/hd}"
+    THREADS=3
+    PROGRESS=$((PIXELS / 20))
+    RUN_OPTIONS=(+verilator+seed+1)
+fi
+CASES="$BUILD/cases"
 BENCH="$BUILD/obj/bench"
+
+# short bench case of the netlist's bad inputs, and the limit that cuts off the pair there
+SHORT_CASE=workload
+CUT_LIMIT=60
 
 # limits of the pair (the solver's come from doc/plan.rst)
 MIN_PIXELS_PER_KCYCLE=1000
@@ -27,7 +59,7 @@ SOLVER_BUDGET=$(sed -n 's/^Solver budget per block  *\([0-9][0-9]*\) cycles.*/\1
 
 # sources of the case and of the bench, for the staleness checks
 GEN_SOURCES=(tests/hd/gen_hd.py tests/cases/gen_cases.py model/*.py rtl/dhz.v)
-BENCH_SOURCES=(rtl/*.v tb/dhz_tb.sv tb/models/sg13g2_slgcp_1.v tests/hd/run.sh)
+BENCH_SOURCES=(tb/dhz_tb.sv tb/models/sg13g2_slgcp_1.v tests/hd/run.sh)
 
 # true when the first file exists and is newer than all the others
 newer_than() {
@@ -41,34 +73,52 @@ newer_than() {
     return 0
 }
 
+# The bench's own verdict on a log: its last line is BENCH PASS and no line reports a failure
+bench_verdict() {
+    local log=$1
+    local last
+    if [[ ! -s "$log" ]]; then
+        echo "no log $log"
+        return 1
+    fi
+    last=$(grep -v -E '^(FIGURE |- |$)' "$log" | tail -n 1)
+    if grep -q -E 'BENCH FAIL|%Error|%Fatal|Assertion failed' "$log"; then
+        grep -m 1 -E 'BENCH FAIL|%Error|%Fatal|Assertion failed' "$log"
+        return 1
+    fi
+    if [[ "$last" != "BENCH PASS" ]]; then
+        echo "the bench did not pass, last line: $last"
+        return 1
+    fi
+    return 0
+}
+
 # Judge a bench log: the bench's own verdict, the pixel counts and the figures
 judge() {
     local log=$1
-    local last
+    local verdict
     local summary
     local pixels_in
     local checked
     local dropped
     local value
     local name
+    local problem
     local problems=()
     declare -A figure=()
 
     if [[ ! -s "$log" ]]; then
-        echo "hd: FAIL no log $log"
+        echo "$TAG: FAIL no log $log"
         return 1
     fi
     if [[ -z "$SOLVER_BOUND" ]] || [[ -z "$SOLVER_BUDGET" ]]; then
-        echo "hd: FAIL doc/plan.rst gives no solver bound and budget per block"
+        echo "$TAG: FAIL doc/plan.rst gives no solver bound and budget per block"
         return 1
     fi
 
     # the bench's verdict
-    last=$(grep -v -E '^(FIGURE |- |$)' "$log" | tail -n 1)
-    if grep -q -E 'BENCH FAIL|%Error|%Fatal|Assertion failed' "$log"; then
-        problems+=("$(grep -m 1 -E 'BENCH FAIL|%Error|%Fatal|Assertion failed' "$log")")
-    elif [[ "$last" != "BENCH PASS" ]]; then
-        problems+=("the bench did not pass, last line: $last")
+    if ! verdict=$(bench_verdict "$log"); then
+        problems+=("$verdict")
     fi
     if ! grep -q '^bench: test hd, ' "$log"; then
         problems+=("the log is not of the hd run")
@@ -114,16 +164,18 @@ judge() {
     fi
 
     if [[ ${#problems[@]} -gt 0 ]]; then
-        printf 'hd: FAIL %s\n' "${problems[@]}"
+        for problem in "${problems[@]}"; do
+            echo "$TAG: FAIL $problem"
+        done
         return 1
     fi
-    echo "hd: PASS $checked of $PIXELS pixels match the model, none dropped"
-    echo "hd:   pixels_per_kcycle ${figure[pixels_per_kcycle]} (at least $MIN_PIXELS_PER_KCYCLE)"
-    echo "hd:   latency_cycles ${figure[latency_cycles]} (at most $MAX_LATENCY)"
-    echo "hd:   passthrough_cycles ${figure[passthrough_cycles]} (exactly $PASSTHROUGH)"
-    echo "hd:   solver_cycles ${figure[solver_cycles]} (plan: bound $SOLVER_BOUND, budget $SOLVER_BUDGET per block)"
-    echo "hd:   input_hold_cycles ${figure[input_hold_cycles]} (at most $MAX_HOLD)"
-    echo "hd:   cycles ${figure[cycles]}"
+    echo "$TAG: PASS $checked of $PIXELS pixels match the model, none dropped"
+    echo "$TAG:   pixels_per_kcycle ${figure[pixels_per_kcycle]} (at least $MIN_PIXELS_PER_KCYCLE)"
+    echo "$TAG:   latency_cycles ${figure[latency_cycles]} (at most $MAX_LATENCY)"
+    echo "$TAG:   passthrough_cycles ${figure[passthrough_cycles]} (exactly $PASSTHROUGH)"
+    echo "$TAG:   solver_cycles ${figure[solver_cycles]} (plan: bound $SOLVER_BOUND, budget $SOLVER_BUDGET per block)"
+    echo "$TAG:   input_hold_cycles ${figure[input_hold_cycles]} (at most $MAX_HOLD)"
+    echo "$TAG:   cycles ${figure[cycles]}"
     return 0
 }
 
@@ -132,72 +184,224 @@ generate() {
     local start
     if newer_than "$CASES/hd.exp.hex" "${GEN_SOURCES[@]}" && [[ -s "$CASES/hd.in.hex" ]] \
             && [[ -s "$CASES/hd.cmd.hex" ]]; then
-        echo "hd: case files in $CASES are up to date"
+        echo "$TAG: case files in $CASES are up to date"
         return 0
     fi
-    echo "hd: generating the case in $CASES"
+    echo "$TAG: generating the case in $CASES"
     start=$(date +%s)
     rm -rf "$CASES" "$CASES.tmp"
     if ! "$PYTHON" tests/hd/gen_hd.py --folder "$CASES.tmp"; then
-        echo "hd: FAIL the case generator failed"
+        echo "$TAG: FAIL the case generator failed"
         return 1
     fi
     mv "$CASES.tmp" "$CASES"
-    echo "hd: case generated in $(($(date +%s) - start)) s"
+    echo "$TAG: case generated in $(($(date +%s) - start)) s"
 }
 
-# The bench with room for both frames, built as tests/run_bench.sh builds it
+# The netlist's cell models, written into the build folder from the kit's Liberty or from its Verilog models
+write_cells() {
+    local folder="$BUILD/cells"
+    local liberty="$KIT/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+    local verilog="$KIT/sg13g2_stdcell/verilog"
+    local file
+    local driven
+    mkdir -p "$folder"
+    case "$CELLS" in
+        liberty)
+            file="$folder/sg13g2_stdcell_liberty.v"
+            CELL_MODELS=("$file" tb/models/sg13g2_slgcp_1.v)
+            if newer_than "$file" "$liberty" tests/hd/run.sh; then
+                echo "$TAG: cell models in $file are up to date"
+                return 0
+            fi
+
+            # read_liberty skips sg13g2_slgcp_1, whose function is a state table, so the bench's own model of the
+            # clock gate stands in for it, as in the RTL run
+            echo "$TAG: writing cell models from $liberty"
+            if ! yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $file.tmp" \
+                    > "$folder/yosys.log" 2>&1; then
+                echo "$TAG: FAIL read_liberty failed, see $folder/yosys.log"
+                return 1
+            fi
+            if grep -q '^module sg13g2_slgcp_1(' "$file.tmp"; then
+                echo "$TAG: FAIL read_liberty wrote a model of sg13g2_slgcp_1, which tb/models/sg13g2_slgcp_1.v also gives"
+                return 1
+            fi
+            ;;
+        verilog)
+            file="$folder/sg13g2_stdcell_driven.v"
+            CELL_MODELS=("$file" "$verilog/sg13g2_udp.v")
+            if newer_than "$file" "$verilog/sg13g2_stdcell.v" tests/hd/run.sh; then
+                echo "$TAG: cell models in $file are up to date"
+                return 0
+            fi
+
+            # Verilator ignores specify blocks, so the delayed_ copies of the pins that $setuphold would drive are
+            # left undriven and no flop ever loads. Drive each copy from its pin.
+            echo "$TAG: writing cell models from $verilog/sg13g2_stdcell.v"
+            awk '
+                { print }
+                /^[ \t]*wire[ \t]+delayed_/ {
+                    names = $0
+                    sub(/^[ \t]*wire[ \t]+/, "", names)
+                    sub(/[ \t]*;.*$/, "", names)
+                    count = split(names, list, /[ \t]*,[ \t]*/)
+                    for (i = 1; i <= count; i++) {
+                        pin = list[i]
+                        sub(/^delayed_/, "", pin)
+                        printf "\tassign %s = %s;\n", list[i], pin
+                    }
+                }' "$verilog/sg13g2_stdcell.v" > "$file.tmp"
+            driven=$(grep -c '^[[:space:]]*assign delayed_' "$file.tmp")
+            if [[ $driven -eq 0 ]]; then
+                echo "$TAG: FAIL no delayed_ pin found in $verilog/sg13g2_stdcell.v"
+                return 1
+            fi
+            echo "$TAG: $driven delayed_ pins driven"
+            ;;
+        *)
+            echo "$TAG: FAIL HD_CELLS is '$CELLS', not liberty or verilog"
+            return 1
+            ;;
+    esac
+    mv "$file.tmp" "$file"
+}
+
+# The bench with room for both frames, on the RTL as tests/run_bench.sh builds it, or on a netlist
 build_bench() {
+    local netlist=$1
+    local obj=$2
+    local log
     local start
-    if newer_than "$BENCH" "${BENCH_SOURCES[@]}"; then
-        echo "hd: bench $BENCH is up to date"
+    local source
+    local design=()
+    local inputs=()
+    local options=()
+    log="$obj/build.log"
+    if [[ -n "$netlist" ]]; then
+        if [[ ! -s "$netlist" ]]; then
+            echo "$TAG: FAIL no netlist $netlist"
+            return 1
+        fi
+        design=("$obj/netlist.v" "${CELL_MODELS[@]}")
+        inputs=("$netlist" "${CELL_MODELS[@]}")
+        options=(--threads "$THREADS" -Wno-SPECIFYIGN)
+        source="netlist $netlist, $CELLS cell models"
+    else
+        design=(rtl/*.v tb/models/sg13g2_slgcp_1.v)
+        inputs=("${design[@]}")
+        source="RTL"
+    fi
+    if newer_than "$obj/bench" "${inputs[@]}" "${BENCH_SOURCES[@]}" \
+            && [[ "$(cat "$obj/source.txt" 2> /dev/null)" == "$source" ]]; then
+        echo "$TAG: bench $obj/bench is up to date"
         return 0
     fi
-    mkdir -p "$BUILD"
-    echo "hd: building the bench in $BUILD/obj, $THREADS jobs"
+    mkdir -p "$obj"
+    echo "$TAG: building the bench on the $source in $obj, $THREADS jobs"
     start=$(date +%s)
-    rm -f "$BENCH"
+    rm -f "$obj/bench" "$obj/source.txt"
+
+    # Rename every cell instance in a copy of the netlist, because OpenROAD gives some clock buffers the name of
+    # the net they drive and Verilator rejects an instance named like a net
+    if [[ -n "$netlist" ]]; then
+        sed -E 's/^ ((sg13g2|RM_IHPSG13)_[A-Za-z0-9_]+) (\\[^ ]+|[A-Za-z_][A-Za-z0-9_$]*) +\(/ \1 \3_cell (/' \
+            "$netlist" > "$obj/netlist.v"
+        echo "$TAG: $(grep -c -E '^ (sg13g2|RM_IHPSG13)_[A-Za-z0-9_]+ [^ ]+_cell \(' "$obj/netlist.v") cell instances in $obj/netlist.v"
+    fi
     if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
             -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
-            --x-initial unique --x-assign unique -j "$THREADS" --Mdir "$BUILD/obj" \
+            --x-initial unique --x-assign unique -j "$THREADS" "${options[@]}" --Mdir "$obj" \
             --top-module dhz_tb -GPIXELS_MAX=$PIXELS_MAX -o bench -Itb \
-            rtl/*.v \
+            "${design[@]}" \
             "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
             "$SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
             "$SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
             "$SRAM/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-            tb/models/sg13g2_slgcp_1.v \
-            tb/dhz_tb.sv > "$BUILD/build.log" 2>&1; then
-        grep -m 5 '%Error' "$BUILD/build.log"
-        echo "hd: FAIL the bench does not build, see $BUILD/build.log"
+            tb/dhz_tb.sv > "$log" 2>&1; then
+        grep -m 5 '%Error' "$log"
+        echo "$TAG: FAIL the bench does not build, see $log"
         return 1
     fi
-    echo "hd: bench built in $(($(date +%s) - start)) s"
+    echo "$source" > "$obj/source.txt"
+    echo "$TAG: bench built in $(($(date +%s) - start)) s"
 }
 
-# Run the pair from a case folder, progress on the terminal
+# How far a cut-off run got, from the bench's last progress line. The bench stops at the first mismatch and fixes
+# the latency at 11 cycles without backpressure, so every pixel accepted 11 cycles before that line has matched.
+progress_text() {
+    local log=$1
+    local total
+    local accepted
+    local cycle
+    total=$(sed -n 's/^bench: \([0-9]*\) pixels, watchdog .*/\1/p' "$log" | tail -n 1)
+    accepted=$(sed -n 's/^in: \([0-9]*\) of [0-9]* pixels accepted, cycle [0-9]*$/\1/p' "$log" | tail -n 1)
+    cycle=$(sed -n 's/^in: [0-9]* of [0-9]* pixels accepted, cycle \([0-9]*\)$/\1/p' "$log" | tail -n 1)
+    if [[ -z "$accepted" ]]; then
+        echo "no progress line, 0 of ${total:-?} pixels checked"
+        return 0
+    fi
+    echo "about $((accepted > 11 ? accepted - 11 : 0)) of ${total:-?} pixels checked against the model by cycle $cycle" \
+        "($accepted accepted)"
+}
+
+# Run one case of the bench, progress on the terminal, cut off after TIME_LIMIT seconds
 run_bench() {
     local folder=$1
-    local log=$2
+    local test=$2
+    local log=$3
+    local bench=$4
     local start
-    if [[ ! -s "$folder/hd.cmd.hex" ]] || [[ ! -s "$folder/hd.in.hex" ]] || [[ ! -s "$folder/hd.exp.hex" ]]; then
-        echo "hd: FAIL no case files in $folder"
+    local status
+    local seconds
+    if [[ ! -s "$folder/$test.cmd.hex" ]] || [[ ! -s "$folder/$test.in.hex" ]] || [[ ! -s "$folder/$test.exp.hex" ]]; then
+        echo "$TAG: FAIL no case files of $test in $folder"
         return 1
     fi
-    echo "hd: running the pair, log in $log"
+    echo "$TAG: running $test, log in $log, limit $TIME_LIMIT s"
+    echo "run: $test from $folder on the $(cat "$(dirname "$bench")/source.txt"), $bench, limit $TIME_LIMIT s" > "$log"
     start=$(date +%s)
-    prlimit --core=0 stdbuf -oL "$BENCH" +verilator+seed+1 +test=hd "+cases=$folder" \
-        +progress=$PROGRESS +period_ns=8.333 2>&1 | tee "$log" \
+    prlimit --core=0 timeout --kill-after=30 "$TIME_LIMIT" stdbuf -oL "$bench" "${RUN_OPTIONS[@]}" "+test=$test" \
+        "+cases=$folder" +progress=$PROGRESS +period_ns=8.333 2>&1 | tee -a "$log" \
         | grep --line-buffered -E '^(bench: [0-9]|in: frame|in: [0-9]+ of|out: pixels|BENCH|FIGURE|summary|holds|%)' \
         | sed -u 's/^/  /'
-    echo "hd: bench finished in $(($(date +%s) - start)) s"
+    status=${PIPESTATUS[0]}
+    seconds=$(($(date +%s) - start))
+
+    # keep a time-out or a crash in the log, so that no later look at it can pass
+    if [[ $status -eq 124 ]] || [[ $status -eq 137 ]]; then
+        echo "$TAG: FAIL time-out after $seconds s, $(progress_text "$log")" | tee -a "$log"
+        return 1
+    fi
+    if [[ $status -ne 0 ]]; then
+        echo "$TAG: FAIL the bench exited with status $status after $seconds s" | tee -a "$log"
+        return 1
+    fi
+    echo "$TAG: bench finished in $seconds s"
 }
 
 run_good() {
     generate || return 1
-    build_bench || return 1
-    run_bench "$CASES" "$BUILD/run.log" || return 1
+    if [[ -n "$NETLIST" ]]; then
+        write_cells || return 1
+    fi
+    build_bench "$NETLIST" "$BUILD/obj" || return 1
+    run_bench "$CASES" hd "$BUILD/run.log" "$BENCH" || return 1
     judge "$BUILD/run.log"
+}
+
+# One case of tests/cases on the netlist, judged by the bench's verdict alone
+run_case() {
+    local name=$1
+    local log=$2
+    local bench=$3
+    local verdict
+    run_bench tests/cases "$name" "$log" "$bench" || return 1
+    if ! verdict=$(bench_verdict "$log"); then
+        echo "$TAG: FAIL case $name: $verdict"
+        return 1
+    fi
+    echo "$TAG: PASS case $name, $(grep -m 1 '^summary: ' "$log" | sed 's/^summary: //')"
 }
 
 # One bad input: judge a log, which must fail with a line matching a pattern
@@ -205,17 +409,18 @@ expect_rejected() {
     local title=$1
     local log=$2
     local pattern=$3
+    local judge_with=${4:-judge}
     local verdict
-    verdict=$(judge "$log")
+    verdict=$("$judge_with" "$log")
     if [[ $? -eq 0 ]]; then
-        echo "hd-bad: NOT caught: $title"
+        echo "$TAG-bad: NOT caught: $title"
         return 1
     fi
     if grep -q -E "$pattern" <<< "$verdict"; then
-        echo "hd-bad: caught: $title -> $(grep -m 1 -E "$pattern" <<< "$verdict")"
+        echo "$TAG-bad: caught: $title -> $(grep -m 1 -E "$pattern" <<< "$verdict")"
         return 0
     fi
-    echo "hd-bad: caught for another reason: $title -> $verdict"
+    echo "$TAG-bad: caught for another reason: $title -> $verdict"
     return 1
 }
 
@@ -239,7 +444,7 @@ run_bad() {
         echo "hd-bad: no passing log of the current bench and case, running the pair first"
         run_good || { echo "hd-bad: FAIL the pair itself does not pass"; return 1; }
     fi
-    build_bench || return 1
+    build_bench "" "$BUILD/obj" || return 1
 
     rm -rf "$bad"
     mkdir -p "$bad/cases"
@@ -255,7 +460,7 @@ run_bad() {
     fi
     tried=$((tried + 1))
     echo "hd-bad: bad input $tried: expected pixel $index (frame 2, x $((WIDTH / 2)), y $((HEIGHT / 2))) changed from $word to $changed"
-    run_bench "$bad/cases" "$bad/run.pixel.log"
+    run_bench "$bad/cases" hd "$bad/run.pixel.log" "$BENCH"
     if expect_rejected "changed expected pixel" "$bad/run.pixel.log" \
             "BENCH FAIL pixel $index \\(frame 2, x $((WIDTH / 2)), y $((HEIGHT / 2))\\): expected"; then
         caught=$((caught + 1))
@@ -295,6 +500,107 @@ run_bad() {
     [[ $caught -eq $tried ]]
 }
 
+# One bad netlist, a copy of the good one, on the short case
+try_bad_netlist() {
+    local title=$1
+    local name=$2
+    local netlist="$BUILD/bad/$name.v"
+    echo "$TAG-bad: bad input $tried: $title, $netlist, case $SHORT_CASE"
+    build_bench "$netlist" "$BUILD/bad/obj.$name" || return 1
+    run_bench tests/cases "$SHORT_CASE" "$BUILD/bad/case.$name.log" "$BUILD/bad/obj.$name/bench"
+    expect_rejected "$title" "$BUILD/bad/case.$name.log" 'BENCH FAIL .*expected .*, got ' bench_verdict
+}
+
+# Bad inputs of the netlist run: two damaged copies of the netlist on a short case, and the pair cut off early
+run_netlist_bad() {
+    local bad="$BUILD/bad"
+    local caught=0
+    local tried=0
+
+    write_cells || return 1
+    build_bench "$NETLIST" "$BUILD/obj" || return 1
+    rm -rf "$bad"
+    mkdir -p "$bad"
+
+    # check that the netlist itself passes the short case
+    echo "$TAG-bad: control: case $SHORT_CASE on $NETLIST"
+    if ! run_case "$SHORT_CASE" "$bad/case.control.log" "$BENCH"; then
+        echo "$TAG-bad: FAIL the netlist itself fails case $SHORT_CASE"
+        return 1
+    fi
+
+    # invert the output of the cell that drives m_axis_tdata[0]
+    if [[ $(grep -c -F '.X(m_axis_tdata[0])' "$NETLIST") -ne 1 ]] || [[ $(grep -c '^endmodule' "$NETLIST") -ne 1 ]]; then
+        echo "$TAG-bad: FAIL the netlist does not have one module with one buffer driving m_axis_tdata[0]"
+        return 1
+    fi
+    sed -e 's/\.X(m_axis_tdata\[0\])/.X(inverted_net)/' \
+        -e "s/^endmodule/ wire inverted_net;\n assign m_axis_tdata[0] = ~inverted_net;\nendmodule/" \
+        "$NETLIST" > "$bad/inverted.v"
+    tried=$((tried + 1))
+    try_bad_netlist "output of the m_axis_tdata[0] driver inverted" inverted && caught=$((caught + 1))
+
+    # swap the nets of s_axis_tdata[0] and s_axis_tdata[1] at their first cells
+    if [[ $(grep -c -F -e '.A(s_axis_tdata[0])' -e '.A(s_axis_tdata[1])' "$NETLIST") -ne 2 ]]; then
+        echo "$TAG-bad: FAIL the netlist does not have one cell input each on s_axis_tdata[0] and s_axis_tdata[1]"
+        return 1
+    fi
+    sed -e 's/\.A(s_axis_tdata\[0\])/.A(swapped_net)/' -e 's/\.A(s_axis_tdata\[1\])/.A(s_axis_tdata[0])/' \
+        -e 's/\.A(swapped_net)/.A(s_axis_tdata[1])/' "$NETLIST" > "$bad/swapped.v"
+    tried=$((tried + 1))
+    try_bad_netlist "nets of s_axis_tdata[0] and s_axis_tdata[1] swapped" swapped && caught=$((caught + 1))
+
+    # cut the pair off after CUT_LIMIT seconds
+    generate || return 1
+    tried=$((tried + 1))
+    echo "$TAG-bad: bad input $tried: the pair cut off after $CUT_LIMIT s"
+    local TIME_LIMIT=$CUT_LIMIT
+    run_bench "$CASES" hd "$bad/run.cut.log" "$BENCH"
+    if expect_rejected "the pair cut off after $CUT_LIMIT s" "$bad/run.cut.log" \
+            "time-out after [0-9]+ s, about [0-9]+ of $PIXELS pixels checked against the model by cycle [0-9]+"; then
+        caught=$((caught + 1))
+    fi
+
+    echo "$TAG-bad: $caught of $tried bad inputs rejected for the expected reason"
+    [[ $caught -eq $tried ]]
+}
+
+if [[ -n "$NETLIST" ]]; then
+    mkdir -p "$BUILD"
+
+    # take the build folder for one run at a time
+    exec 9> "$BUILD/lock"
+    if ! flock -n 9; then
+        echo "$TAG: waiting for the run that holds $BUILD/lock"
+        flock 9
+    fi
+
+    echo "$TAG: netlist $NETLIST, $CELLS cell models, $THREADS threads, limit $TIME_LIMIT s"
+    start=$(date +%s)
+    case "${1:-}" in
+        --bad)
+            run_netlist_bad
+            ;;
+        --case)
+            if [[ -z "${2:-}" ]]; then
+                echo "usage: tests/hd/run.sh --netlist FILE [--bad | --case NAME]"
+                exit 2
+            fi
+            write_cells && build_bench "$NETLIST" "$BUILD/obj" && run_case "$2" "$BUILD/case.$2.log" "$BENCH"
+            ;;
+        "")
+            run_good
+            ;;
+        *)
+            echo "usage: tests/hd/run.sh --netlist FILE [--bad | --case NAME]"
+            exit 2
+            ;;
+    esac
+    code=$?
+    echo "$TAG: total $(($(date +%s) - start)) s"
+    exit $code
+fi
+
 case "${1:-}" in
     --judge)
         judge "$2"
@@ -317,6 +623,7 @@ case "${1:-}" in
         ;;
     *)
         echo "usage: tests/hd/run.sh [--bad | --judge LOG | --gen]"
+        echo "       tests/hd/run.sh --netlist FILE [--bad | --case NAME]"
         exit 2
         ;;
 esac
