@@ -92,9 +92,33 @@ DR-16 medium   The die margins follow the row grid, so the  The west and east ma
 DR-17 medium   Balance buffers at the ``axil_clk`` pin are  Each balancing pass is legalized before it   ``make trees``.
                measured stacked; once legalized they add    is measured.
                0.41 ns, which skews every crossing path.
-DR-18 low      Skew inside the ``clk`` tree is 0.88 ns at   None yet. Gated and free branches are        ``make trees``; open, listed in
-               the slow corner against the 300 ps target.   balanced only coarsely by the tree builder.  signoff/pending.
+DR-18 low      Skew inside the ``clk`` tree is 0.88 ns at   Superseded by DR-20.                         ``make trees``, run 10: 0.260 ns.
+               the slow corner against the 300 ps target.
 DR-19 low      The divider's overflow flag never changes a  None. The flag costs one comparator and is   Mutation survivor 99; listed in the test
                gain: an overflow always sets quotient bit   kept, since the RTL is frozen.               plan.
                15, which saturates the gain by itself.
+===== ======== ============================================ ============================================ ===========================================
+
+Findings of the closure review
+------------------------------
+
+These came from reading the records of runs 7 and 8 and the flow scripts.
+
+===== ======== ============================================ ============================================ ===========================================
+ID    Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ ===========================================
+DR-20 high     Each clock gate's subtree is balanced only   Gates are cloned by location (at most 8      ``make trees`` of run 10: 0.260 ns at the
+               against itself, and the split after the      registers within 150 um), each with one      slow corner on the final extraction; gate
+               tree adds a buffer level to some leaves, so  leaf buffer, and the tree is built to the    table in runs/06-final_slow_gates.txt.
+               ``clk`` registers spread over 0.86 ns.       gates, which are then balanced.
+DR-21 medium   A mean insertion delay of 3.3 ns at the      Target derived in plan.rst from the die and  ``make trees`` insertion items: run 10,
+               slow corner puts its 5% derate on every      the kit's buffer delays: 2.4 ns slow, 1.2    2.089 and 2.143 ns slow, 0.840 and 0.877
+               path that does not share it.                 ns fast.                                     ns fast.
+DR-22 medium   The routed ECO inserts 755 hold buffers      DR-20 cut the ECO's buffers to 302. Hold     ``make hold-classes``; fails in run 10 on
+               with no record of their causes.              cells are sorted by cause per stage.         the SPEF read (DR-24).
+DR-23 medium   A write 1 to clear is given as "about three  Exact edge in interface.rst (``clk`` edge 3  Bench run ``test=collisions``;
+               ``clk`` cycles", which a bench can't check.  after the accepting ``axil_clk`` edge).      ``make bench-w1c-bad`` (early and late).
+DR-24 high     The leaf buffer and its clock net share a    The net is named ``<gate>_gclk``.            Not yet rerun; listed in signoff/pending.
+               name: yosys rejects the netlist and 993
+               nets lose their SPEF parasitics.
 ===== ======== ============================================ ============================================ ===========================================

@@ -13,10 +13,15 @@ clock.
 The routed GDS of run 7, drawn with the kit's layer colors: SRAM macros in
 yellow, the logic between the two macro rows covered by Metal2 to Metal5.
 
-**Status: not signed off.** `make signoff` runs from a clean checkout to GDS
-and the hand-off views, and the sign-off command passes every group on the
-result. One of the project's own checks still fails: the skew inside the
-`clk` tree (see below and `signoff/pending`).
+**Status: not signed off.** The targets table below is from run 7, the last
+run that gave SIGNOFF PASS from the command, with the `clk` tree skew failing
+`make trees`. Run 10 (runs/06-closure.rst, after commit 7cbeec5) rebuilt the
+clock trees: `clk` skew 0.260 ns and mean insertion 2.089 and 2.143 ns at the
+slow corner, 0.840 and 0.877 ns at the fast corner, all within their limits.
+Its sign-off run failed, because the new clock leaf nets shared their
+buffers' names, which broke the netlist read and the SPEF read. The nets are
+renamed in commit 609c213, which has not been run. The failing groups are
+listed in `signoff/pending`, and release 1.0 is not made.
 
 ## Targets and results
 
@@ -68,10 +73,9 @@ bad input failing as it must. The RTL is frozen and the outline is fixed.
 
 Open:
 
-* The skew inside the `clk` tree is 0.858 ns at the slow corner against the
-  plan's 300 ps (`make trees`, listed in `signoff/pending`). The macros are
-  clocked earliest by design, and the tree builder balances the gated and
-  free branches only coarsely. Setup and hold pass with it.
+* Run 10's sign-off failed rtl, structure, crossings, gatesim, equiv,
+  parasitics, power, ir and size (see `signoff/pending`). The cause is fixed
+  in flow/cts.tcl but not rerun.
 * The cell count is 54,653 against the 32,000 of the plan's estimate, at the
   smallest candidate count that the limits allow.
 * The IR drop is judged with the supply fed over every TopMetal1 strap,
