@@ -24,6 +24,17 @@ skew added to the uncertainty between the two clocks. The block's Liberty model
 does not show these internal paths, so the chip's own timing cannot find a
 violation of this limit: check the pin skew explicitly.
 
+The mean insertion delay from each pin to the registers, from ``make trees``
+on the final extraction of run 10, is given below. Budget the chip's own tree
+against these figures. They are from a run whose sign-off is still open.
+
+============== ============ ============
+Clock          Slow corner  Fast corner
+============== ============ ============
+``clk``        2.089 ns     0.840 ns
+``axil_clk``   2.143 ns     0.877 ns
+============== ============ ============
+
 In scan shift both clocks run at 25 MHz.
 
 Resets
@@ -72,7 +83,7 @@ the run records, and the chip's grid must keep its own share within the rest.
 Views
 -----
 
-``make gds views`` builds, from the routed database: the GDS, the LEF abstract,
+``make views`` builds into ``build/flow/views``, from the routed database: the GDS, the LEF abstract,
 Liberty timing models at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
 corners, the scan-inserted netlist, the parasitics (SPEF), the constraints
 (SDC) and the pin order. Each Liberty model is written in a session of its
@@ -81,13 +92,15 @@ own, so that the fast model carries fast clock-to-output delays.
 ============================== ===========================================
 File                           Contents
 ============================== ===========================================
-``build/flow/final.gds``       layout with the SRAM macros merged
-``build/flow/views/dhz.lef``   abstract, occupied layers blocked
+``views/dhz.gds``              layout with fill and the SRAM macros merged
+``views/dhz.lef``              abstract, occupied layers blocked, supply
+                               pins on TopMetal1
 ``views/dhz_slow.lib``         timing model, slow corner, max RC
 ``views/dhz_fast.lib``         timing model, fast corner, min RC
 ``views/dhz.v``                scan-inserted netlist without fill cells
 ``views/dhz_max.spef``,        parasitics at the max and min RC spread
 ``views/dhz_min.spef``
 ``views/dhz_func.sdc``         functional constraints, written flat
+``views/dhz_shift.sdc``        scan shift constraints, written flat
 ``views/dhz_pins.txt``         pin order by edge, with layer and position
 ============================== ===========================================
