@@ -12,7 +12,8 @@ all: place
 # flow stages: synth, floorplan, scan, pdn, place, stitch, cts, grt, drt, final, gds, views
 include flow/flow.mk
 
-# own checks: four-state reset simulation, the 1280x720 frame pair, scan shift, outline and clock trees
+# own checks: four-state reset simulation, the 1280x720 frame pair on the RTL and on the final netlist, scan shift,
+# outline, clock trees, the hand-off views in a parent, hold repair classes and the write 1 to clear edge
 include tests/tests.mk
 include scripts/checks.mk
 
@@ -56,7 +57,8 @@ signoff: gds views $(FLOW_BUILD)/1_synth.v
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: xcheck xcheck-bad hd hd-bad scan-sim scan-sim-bad outline outline-bad trees trees-bad
+own-checks: xcheck xcheck-bad hd hd-bad scan-sim scan-sim-bad outline outline-bad trees trees-bad \
+    views-load views-load-bad hold-classes hold-classes-bad hd-netlist hd-netlist-bad bench-w1c-bad
 
 clean:
 	rm -rf build/flow build/signoff

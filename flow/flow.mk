@@ -98,7 +98,7 @@ final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 VIEWS = $(FLOW_BUILD)/views
 VIEW_SESSION_FILES = $(addprefix $(VIEWS)/,dhz.gds dhz.lef dhz.v dhz_pins.txt dhz_max.spef dhz_min.spef dhz_func.sdc)
-VIEW_FILES = $(VIEW_SESSION_FILES) $(addprefix $(VIEWS)/,dhz_shift.sdc dhz_slow.lib dhz_fast.lib)
+VIEW_FILES = $(VIEW_SESSION_FILES) $(addprefix $(VIEWS)/,dhz_shift.sdc dhz_slow.lib dhz_fast.lib dhz_chains.txt)
 views: $(VIEW_FILES)
 
 # Stage stamps, rewritten only when their inputs' content changes
@@ -211,6 +211,11 @@ $(VIEW_SESSION_FILES) &: $(FLOW_BUILD)/views.hash
 $(VIEWS)/dhz_shift.sdc: $(FLOW_BUILD)/views.hash
 	$(FLOW_OPENROAD) VIEW_MODE=shift openroad -exit -no_init -threads $(FLOW_THREADS) \
 	    -log $(FLOW_BUILD)/logs/views_shift.log flow/views.tcl
+
+# Scan chains in shift order, as the stitching stage wrote them
+$(VIEWS)/dhz_chains.txt: $(FLOW_BUILD)/views.hash $(FLOW_BUILD)/final.odb
+	@mkdir -p $(VIEWS)
+	cp $(FLOW_BUILD)/reports/scan_chains.rpt $@
 
 $(VIEWS)/dhz_%.lib: $(FLOW_BUILD)/views.hash
 	$(FLOW_OPENROAD) VIEW_CORNER=$* openroad -exit -no_init -threads $(FLOW_THREADS) \

@@ -31,3 +31,15 @@ hold-classes-bad:
 	    HOLD_STAGES= HOLD_TABLE=$(HOLD_BUILD)/cases/missing_spef.txt $(HOLD_RUN) \
 	    | tee $(HOLD_BUILD)/cases/missing_spef.log
 	grep '^FAIL hold classes: no file $(HOLD_BUILD)/cases/missing.spef' $(HOLD_BUILD)/cases/missing_spef.log
+
+# The ten worst setup paths at the slow corner and hold paths at the fast corner, each with its class, for the run
+# record. A report, not a check.
+WORST_RUN = $(CHECKS_OPENROAD) scripts/worst_paths.tcl
+
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(HOLD_BUILD)
+	set -o pipefail; WORST_DB=$(HOLD_FLOW)/final.odb WORST_CORNER=slow WORST_SPEF=$(HOLD_FLOW)/final_max.spef \
+	    WORST_COUNT=10 WORST_TABLE=$(HOLD_BUILD)/worst_setup.txt $(WORST_RUN) | tee $(HOLD_BUILD)/worst_setup.log
+	set -o pipefail; WORST_DB=$(HOLD_FLOW)/final.odb WORST_CORNER=fast WORST_SPEF=$(HOLD_FLOW)/final_min.spef \
+	    WORST_COUNT=10 WORST_TABLE=$(HOLD_BUILD)/worst_hold.txt $(WORST_RUN) | tee $(HOLD_BUILD)/worst_hold.log
