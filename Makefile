@@ -50,11 +50,16 @@ early: $(FLOW_BUILD)/placed.odb
 # continuous integration: sources, model, bench, coverage, mutants, flow through placement
 ci: model-test signoff-quick signoff-coverage signoff-mutants place early check-floorplan check-floorplan-bad
 
-# the whole sign-off: every stage to GDS and the views, the command with every group, then the own checks
+# the whole sign-off: every stage to GDS and the views, then the command with every group and, beside it, the own
+# checks, which only read the flow's databases; the command's log is printed when both have ended
 signoff: gds views $(FLOW_BUILD)/1_synth.v
+	@mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/dhz.toml -j $(FLOW_THREADS) --out build/signoff/full || status=$$?; \
+	signoff run signoff/dhz.toml -j $(FLOW_THREADS) --out build/signoff/full > build/signoff/full.log 2>&1 & \
+	signoff_pid=$$!; \
 	$(MAKE) -k own-checks || status=1; \
+	wait $$signoff_pid || status=$$?; \
+	cat build/signoff/full.log; \
 	exit $$status
 
 own-checks: xcheck xcheck-bad hd hd-bad scan-sim scan-sim-bad outline outline-bad trees trees-bad \
