@@ -107,18 +107,22 @@ These came from reading the records of runs 7 and 8 and the flow scripts.
 ===== ======== ============================================ ============================================ ===========================================
 ID    Severity Failing case                                 Fix                                          Covered by
 ===== ======== ============================================ ============================================ ===========================================
-DR-20 high     Each clock gate's subtree is balanced only   Gates are cloned by location (at most 8      ``make trees`` of run 10: 0.260 ns at the
+DR-20 high     Each clock gate's subtree is balanced only   Gates are cloned by location (at most 8      ``make trees`` of run 12: 0.263 ns at the
                against itself, and the split after the      registers within 150 um), each with one      slow corner on the final extraction; gate
-               tree adds a buffer level to some leaves, so  leaf buffer, and the tree is built to the    table in runs/06-final_slow_gates.txt.
+               tree adds a buffer level to some leaves, so  leaf buffer, and the tree is built to the    table in runs/07-final_slow_gates.txt.
                ``clk`` registers spread over 0.86 ns.       gates, which are then balanced.
-DR-21 medium   A mean insertion delay of 3.3 ns at the      Target derived in plan.rst from the die and  ``make trees`` insertion items: run 10,
-               slow corner puts its 5% derate on every      the kit's buffer delays: 2.4 ns slow, 1.2    2.089 and 2.143 ns slow, 0.840 and 0.877
-               path that does not share it.                 ns fast.                                     ns fast.
-DR-22 medium   The routed ECO inserts 755 hold buffers      DR-20 cut the ECO's buffers to 302. Hold     ``make hold-classes``; fails in run 10 on
-               with no record of their causes.              cells are sorted by cause per stage.         the SPEF read (DR-24).
+DR-21 medium   A mean insertion delay of 3.3 ns at the      Target derived in plan.rst from the die and  ``make trees`` insertion items: run 12,
+               slow corner puts its 5% derate on every      the kit's buffer delays: 2.4 ns slow, 1.2    2.103 and 2.158 ns slow, 0.844 and 0.882
+               path that does not share it.                 ns fast.                                     ns fast; doc/integration.rst.
+DR-22 medium   The routed ECO inserts 755 hold buffers      DR-20 cut the ECO's buffers to 286. Hold     ``make hold-classes`` of run 12: 743
+               with no record of their causes.              cells are sorted by cause per stage.         cells, 557 at SRAM inputs, 7 from skew
+                                                                                                         (runs/07-release.rst).
 DR-23 medium   A write 1 to clear is given as "about three  Exact edge in interface.rst (``clk`` edge 3  Bench run ``test=collisions``;
                ``clk`` cycles", which a bench can't check.  after the accepting ``axil_clk`` edge).      ``make bench-w1c-bad`` (early and late).
-DR-24 high     The leaf buffer and its clock net share a    The net is named ``<gate>_gclk``.            Not yet rerun; listed in signoff/pending.
+DR-24 high     The leaf buffer and its clock net share a    The net is named ``<gate>_gclk``.            Sign-off groups rtl, gatesim and
+                                                                                                         parasitics of runs 11 and 12;
+                                                                                                         ``make hold-classes`` reads the SPEF with
+                                                                                                         no warning.
                name: yosys rejects the netlist and 993
                nets lose their SPEF parasitics.
 ===== ======== ============================================ ============================================ ===========================================

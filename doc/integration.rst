@@ -25,17 +25,19 @@ does not show these internal paths, so the chip's own timing cannot find a
 violation of this limit: check the pin skew explicitly.
 
 The mean insertion delay from each pin to the registers, from ``make trees``
-on the final extraction of run 10, is given below. Budget the chip's own tree
-against these figures. They are from a run whose sign-off is still open.
+on the final extraction of the release run (run 12, runs/07-release.rst),
+is given below. Budget the chip's own tree against these figures. The
+macros' clock pins lie inside the registers' spread, with no designed offset.
 
 ============== ============ ============
 Clock          Slow corner  Fast corner
 ============== ============ ============
-``clk``        2.089 ns     0.840 ns
-``axil_clk``   2.143 ns     0.877 ns
+``clk``        2.103 ns     0.844 ns
+``axil_clk``   2.158 ns     0.882 ns
 ============== ============ ============
 
-In scan shift both clocks run at 25 MHz.
+In scan shift both clocks run at 25 MHz (40 ns), with the same pins and the
+same pin skew limit.
 
 Resets
 ------
@@ -47,8 +49,17 @@ at least three cycles of its own clock while that clock runs. You can reset
 either domain alone. What each reset does is in the specification (section
 Clocks and resets).
 
+In the first ``clk`` cycle after ``rst_n`` is released, and in the first
+``axil_clk`` cycle after ``axil_rst_n`` is released, the block accepts no
+transfer: the ready outputs of that domain are low. From the next cycle on the
+ports work as the interface specification (doc/interface.rst) says. Inside
+the block each reset's wire is bounded to one core period from its pin, and
+the chip needs no timing of its own on the reset pins beyond the three-cycle
+width.
+
 Hold ``test_mode`` and ``scan_en`` low in functional operation. In
-``test_mode`` the reset synchronizers are bypassed.
+``test_mode`` the reset synchronizers are bypassed, so that the scan clocks
+reach every flip-flop and the reset pins act directly.
 
 Pins and edges
 --------------
@@ -62,23 +73,126 @@ north     ``s_axil_*``, ``axil_clk``, ``axil_rst_n``, ``raw_out_*``    175
 south     ``raw_in_*``, ``clk``, ``rst_n``, ``scan_*``, ``test_mode``  87
 ========= ============================================================ ======
 
-The north and south pins sit in the mouths of the block's central channel. The
-pin order is delivered with the views. Every switching port has a buffer
-inside the block. Port budgets are given as external delays in the block's
-constraints: 3.3 ns on the pixel input, 4.2 ns on the pixel output, 7.5 ns on
-the register interface (of its 16.7 ns period) and 4.6 ns on each end of the
-pass-through.
+The north and south pins sit in the mouths of the block's central channel.
+Every switching port has a buffer inside the block. ``views/dhz_pins.txt``
+gives each edge's pins in order, with layer and position. The north and south pins
+are on Metal2, at least 0.96 um apart, and the west and east pins on Metal3,
+at least 0.84 um apart.
+
+Port budgets are external delays in the block's constraints, counted from the
+mean clock arrival at the block's registers, with a minimum delay of 0 ns on
+every port. The block meets them at both corners; the chip must deliver its
+side within them.
+
+============================ ============ ============== ======================
+Ports                        Clock        ``func``       ``shift``
+============================ ============ ============== ======================
+``s_axis_*`` (west)          ``clk``      3.3 ns         none, wire at most
+                                                         40 ns
+``m_axis_*`` (east)          ``clk``      4.2 ns         none, wire at most
+                                                         40 ns
+``s_axil_*`` (north)         ``axil_clk`` 7.5 ns         none, wire at most
+                                                         40 ns
+``raw_in_*``, ``raw_out_*``  ``clk``      4.6 ns         none, wire at most
+                                                         40 ns
+``scan_in*``, ``scan_out*``  ``clk``      none, wire at  10 ns
+                                          most 8.333 ns
+``rst_n``, ``axil_rst_n``    none         wire at most   wire at most 8.333 ns
+                                          8.333 ns
+============================ ============ ============== ======================
+
+The pass-through has two register stages: ``raw_in_*`` is registered on the
+first ``clk`` edge, inside the south mouth, and ``raw_out_*`` leaves a
+register of the second stage, inside the north mouth, so each end has its
+4.6 ns budget and the wire across the block is inside. ``raw_out_*`` repeats
+``raw_in_*`` exactly two ``clk`` cycles later.
 
 Power
 -----
 
-The block has one supply, ``VDD`` at 1.2 V, and ground ``VSS``. Both are
-brought out as north-south straps on TopMetal1, which are the block's supply
-pins. TopMetal2 is left free for the chip's grid, which connects to the
-TopMetal1 straps with vias. The SRAM array supply is joined to ``VDD`` inside
-the block. The static IR drop limit of the requirements is 2% per rail for the
-block and the chip together. The drop measured inside the block is reported in
-the run records, and the chip's grid must keep its own share within the rest.
+The block has one supply, ``VDD`` at 1.2 V, and ground ``VSS``. The SRAM array
+supply is joined to ``VDD`` inside the block. The supply pins are the
+TopMetal1 straps, which run north to south over the whole core:
+
+=========================== ===================================================
+Figure                      Value
+=========================== ===================================================
+strap width                 2.2 um
+strap pitch                 75.6 um for each net, VDD and VSS alternating
+                            every 37.8 um
+VDD straps                  25, left edges at x = 123.96 + k x 75.6 um
+                            (k = 0 to 24, the last at 1,938.36 um)
+VSS straps                  26, left edges at x = 86.16 + k x 75.6 um
+                            (k = 0 to 25, the last at 1,976.16 um)
+strap length                y = 6.18 to 1,441.56 um, from the die's
+                            lower left corner
+ring                        Metal5 and TopMetal1, 5.0 um wide, 2.0 um apart,
+                            in the die margin; its TopMetal1 sides are
+                            supply pins too: VDD at x = 16.62 and
+                            2,005.42 um, VSS at x = 23.62 and 1,998.42 um
+=========================== ===================================================
+
+TopMetal2 is free above the whole block. Run the chip's grid on TopMetal2 from
+west to east across the straps and drop a TopVia2 on every crossing of a
+TopMetal2 VDD line with a VDD strap and of a VSS line with a VSS strap, over
+the whole block, so that every strap is fed along its length. The static IR
+drop limit of the requirements is 2% of 1.2 V (24 mV) per rail for the block
+and the chip together. The block's own static drop, fed over every TopMetal1 strap,
+is 0.18% (2.18 mV) on VSS and 0.09% (1.11 mV) on VDD in the release run,
+which leaves 1.82% (21.8 mV) on VSS and 1.91% (22.9 mV) on VDD to the
+chip's grid and bumps.
+
+Layers
+------
+
+The block uses Metal1 to Metal5 and TopMetal1. The LEF abstract blocks each of
+these layers over the whole outline, apart from the pins. TopMetal2 is not
+used and not blocked: route the chip's grid and, where needed, signals over
+the block on TopMetal2 only.
+
+Scan
+----
+
+``test_mode`` high selects test operation, and ``scan_en`` high shifts. Both
+are static in each mode. Eight chains, each from ``scan_in[i]`` to
+``scan_out[i]`` on the south edge:
+
+========== ============ ===================================================
+Chains     Clock        Length (flip-flops)
+========== ============ ===================================================
+0          ``clk``      963
+1 to 6     ``clk``      964 each
+7          ``axil_clk`` 126
+========== ============ ===================================================
+
+Shift at 25 MHz on both clocks. Shift the longest chain with 964 cycles and
+more; chain 7 comes out after 126. The chains are stitched in placement order.
+``views/dhz_chains.txt`` lists every chain's flip-flops in shift order.
+
+Constraints
+-----------
+
+========================= =========================================================
+File                      Use
+========================= =========================================================
+``views/dhz_func.sdc``    functional timing: ``clk`` at 8.333 ns, ``axil_clk`` at
+                          16.666 ns, ``scan_en`` and ``test_mode`` held low
+``views/dhz_shift.sdc``   scan shift: both clocks at 40 ns, ``scan_en`` and
+                          ``test_mode`` held high
+========================= =========================================================
+
+Both are written flat for the block alone and carry the port budgets above,
+5% on-chip variation and the uncertainties of the block (0.25 ns setup and
+0.05 ns hold, 0.40 and 0.20 ns between the clocks). Time the block at chip
+level with the Liberty models in the same two modes. The chip must time for
+itself:
+
+- the skew between the ``clk`` and ``axil_clk`` pins, at most 150 ps at every
+  corner, which the Liberty models can't show;
+- its own side of every port budget, in both modes;
+- the reset pins' width (three cycles of the clock of each) and ``scan_en``
+  and ``test_mode`` as static signals in functional operation;
+- the static IR drop of its own grid within the share above.
 
 Views
 -----
@@ -103,4 +217,6 @@ File                           Contents
 ``views/dhz_func.sdc``         functional constraints, written flat
 ``views/dhz_shift.sdc``        scan shift constraints, written flat
 ``views/dhz_pins.txt``         pin order by edge, with layer and position
+``views/dhz_chains.txt``       scan chains: clock, length, ports and the
+                               flip-flops in shift order
 ============================== ===========================================

@@ -21,4 +21,6 @@ Run   Stage        CANDIDATES WNS (ns) TNS (ns)  Hold (ns) Overflow  DRC   Cell 
 7     sign-off     4          +0.122   0.000     +0.095    0         0     1,079,138       05-signoff.rst
 8     sign-off     4          +0.122   0.000     +0.095    0         0     1,079,138       05-signoff.rst
 10    sign-off     4          +0.052   0.000     +0.057    0         0     1,080,790       06-closure.rst
+11    sign-off     4          +0.056   0.000     +0.063    0         0     1,080,510       07-release.rst
+12    sign-off     4          +0.056   0.000     +0.063    0         0     1,080,510       07-release.rst
 ===== ============ ========== ======== ========= ========= ========= ===== =============== ======================

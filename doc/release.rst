@@ -1,0 +1,87 @@
+Release 1.0
+===========
+
+Release 1.0 of Moosburg-DHZ is the hard block for chip integration, built
+from the release commit by ``make signoff``. The release run is run 12
+(runs/07-release.rst), ``make signoff`` in a clean checkout of commit cb8332e,
+which the tag ``v1.0`` marks; this note and the run record were committed
+after it and change no input of the build. Every figure below comes from that run unless it names
+another.
+
+What 1.0 contains
+-----------------
+
+- The RTL in rtl/, frozen at commit 49e40c9: the dehaze engine at 120 MHz
+  with its register interface at 60 MHz, eight scan chains and five SRAM
+  macros.
+- The flow: ORFS synthesis and the project's own stages from floorplan to
+  GDS in flow/, which rebuild the layout byte for byte at 8 threads.
+- The hand-off set, built by ``make views`` from the final database into
+  ``build/flow/views``: GDS, LEF abstract, Liberty models at the slow and fast
+  corners, netlist, SPEF at both extraction corners, SDC for ``func`` and
+  ``shift``, the pin order and the scan chains. doc/integration.rst says how
+  to use each of them.
+- The sign-off configuration in signoff/ with the locked limits, the
+  testbench, the bit-exact model and the own checks.
+
+Building the hand-off set
+-------------------------
+
+On a machine with the tools that the README lists, in a clean checkout of
+the release commit::
+
+    make gds views FLOW_THREADS=8     # the layout and the views, about an hour
+    make views-load                   # the views in a parent, both corners
+    make signoff FLOW_THREADS=8       # all of it, with the sign-off command and the own checks
+
+The flow repeats exactly at a fixed thread count; another count gives another
+layout, which must be signed off again.
+
+Results
+-------
+
+The sign-off command gave ``SIGNOFF PASS``: every group passed or had nothing
+to judge (lock, frozen, rebuilt, levels, faults), and every
+own check passed with its bad input failing.
+
+======================================= =========================================
+Figure                                  Release run
+======================================= =========================================
+setup, ``func`` / ``shift``, slow       +0.056 ns / +3.219 ns
+hold, ``func`` and ``shift``, fast      +0.063 ns
+``clk`` skew, slow, final extraction    0.263 ns (limit 0.300 ns)
+mean insertion delay, slow              ``clk`` 2.103 ns, ``axil_clk`` 2.158 ns
+mean insertion delay, fast              ``clk`` 0.844 ns, ``axil_clk`` 0.882 ns
+static IR drop, worst rail              0.18% (2.18 mV, VSS)
+power, workload, typical corner         46.91 mW
+cell area                               1,080,510 um2 in a die of
+                                        2,027.04 x 1,447.74 um
+DRC, LVS, router violations             0, clean, 0
+1280x720 pair on the final netlist      1,843,200 pixels bit-exact, 1000 pixels
+                                        per kcycle, latency 11 cycles,
+                                        pass-through 2, solver 276 cycles, no
+                                        input hold
+======================================= =========================================
+
+The README's targets table gives every target with its figure.
+
+Open items
+----------
+
+Nothing fails; signoff/pending is empty. These stay open:
+
+- Cell count: 54,653 logic cells against the plan's estimate of about
+  32,000, at the smallest candidate count that the limits allow; the limit of
+  the sign-off command (96,000) is met.
+- IR drop: 0.18% is judged with the supply fed over every TopMetal1 strap,
+  because the chip's bump positions are not known. The chip's grid must feed
+  the straps as doc/integration.rst says.
+- Hold cells: 557 of 743 sit at SRAM inputs, caused by the SRAM model's hold
+  time at the fast corner (0.3 to 0.4 ns on ``A_DIN``), and 80 between the
+  clocks, from the 0.20 ns hold uncertainty that carries the 150 ps pin skew.
+- The stricter copy of the kit's antenna deck was not run on the GDS.
+- Five mutants survive the bench (29 of 30 and 16 of 20 caught, against 26
+  and 14 required); one shows the divider's redundant overflow flag (DR-19).
+- Equivalence compares with ``scan_en`` and ``test_mode`` low, without the
+  ``scan_out`` bits, and 13 of 22,169 compare points rest on 20,000 random
+  cycles instead of a proof. The scan path is covered by ``make scan-sim``.

@@ -8,46 +8,44 @@ it goes to the video DMA. It is hardened as one flat IHP SG13G2 block with a
 120 MHz core clock, five SRAM macros and a register interface on a 60 MHz
 clock.
 
-![Routed design](runs/05-routed.png)
+![Routed design](runs/07-routed.png)
 
-The routed GDS of run 7, drawn with the kit's layer colors: SRAM macros in
-yellow, the logic between the two macro rows covered by Metal2 to Metal5.
+The routed database of the release run: standard cells in blue, the clock
+tree in orange, the five SRAM macros in grey, pins in red.
 
-**Status: not signed off.** The targets table below is from run 7, the last
-run that gave SIGNOFF PASS from the command, with the `clk` tree skew failing
-`make trees`. Run 10 (runs/06-closure.rst, after commit 7cbeec5) rebuilt the
-clock trees: `clk` skew 0.260 ns and mean insertion 2.089 and 2.143 ns at the
-slow corner, 0.840 and 0.877 ns at the fast corner, all within their limits.
-Its sign-off run failed, because the new clock leaf nets shared their
-buffers' names, which broke the netlist read and the SPEF read. The nets are
-renamed in commit 609c213, which has not been run. The failing groups are
-listed in `signoff/pending`, and release 1.0 is not made.
+**Status: signed off, release 1.0.** The release run, run 12, is
+`make signoff` in a clean checkout of commit cb8332e (tag `v1.0`; the
+record and these notes came after it). The sign-off command gave
+`SIGNOFF PASS dhz: 29 passed; not applicable: lock, frozen, rebuilt,
+levels, faults` (the clone has no lock folder beside it; the lock group
+passed in run 11), and every own check passed with its bad input failing
+(runs/07-release.rst). Its layout is byte for byte that of run 11, which
+recorded the sign-off figures in runs/signoff.csv.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.333 ns at the slow corner, 5% OCV, 250 ps uncertainty | +0.122 ns in `func`, +3.519 ns in `shift` | run 7, `signoff` |
-| Hold | met at the fast corner, 50 ps uncertainty | +0.095 ns in `func` and `shift` | run 7, `signoff` |
-| Throughput, sustained workload | 1000 pixels per kcycle | 1000 (128x96 pair), 1000 (1280x720 pair) | bench `test=workload`, `make hd` |
-| Pixel latency without backpressure | at most 12 cycles | 11 | bench `test=workload` |
-| Pass-through latency | exactly 2 cycles | 2 | bench `test=workload` |
-| Solver time per block | at most 450 cycles | 276 | bench `test=workload`, `make hd` |
-| Input holds, 1280x720 back to back | none | 0 cycles | `make hd` |
-| Size | about 32,000 cells (estimate) | 54,653 logic cells at 4 candidates | run 5 (synthesis) |
-| Outline | 1.4 to 1 from 52% utilization | die 2,027.04 x 1,447.74 um, 1.400 to 1 | run 7, `make outline` |
-| Clock trees | means within 150 ps, skew at most 300 ps | means 3.264 and 3.315 ns (slow), 1.358 and 1.352 ns (fast); `clk` skew 0.858 ns, `axil_clk` 0.044 ns | run 7, `make trees` |
-| Static IR drop | 2% per rail | 0.14% (1.7 mV), fed over every TopMetal1 strap | run 7, `signoff` |
-| Power, workload | (reported) | 50.1 mW, sustained workload at 8.333 ns, typical corner | run 7, `signoff` |
-| DRC and LVS | clean, no waiver | 0 DRC violations, LVS clean, 0 router violations | run 7, `signoff` |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | run 7, `signoff` |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20 | run 7, `signoff` |
+| Core clock, setup | 8.333 ns at the slow corner, 5% OCV, 250 ps uncertainty | +0.056 ns in `func`, +3.219 ns in `shift` | run 12, `signoff` |
+| Hold | met at the fast corner, 50 ps uncertainty | +0.063 ns in `func` and `shift` | run 12, `signoff` |
+| Throughput, sustained workload | 1000 pixels per kcycle | 1000 (128x96 pair), 1000 (1280x720 pair on the RTL and on the final netlist) | bench `test=workload`, `make hd`, `make hd-netlist` |
+| Pixel latency without backpressure | at most 12 cycles | 11 | bench `test=workload`, `make hd-netlist` |
+| Pass-through latency | exactly 2 cycles | 2 | bench `test=workload`, `make hd-netlist` |
+| Solver time per block | at most 450 cycles | 276 | bench `test=workload`, `make hd-netlist` |
+| Input holds, 1280x720 back to back | none | 0 cycles | `make hd`, `make hd-netlist` |
+| Size | about 32,000 cells (estimate) | 54,653 logic cells at 4 candidates | run 12, `signoff` |
+| Outline | 1.4 to 1 from 52% utilization | die 2,027.04 x 1,447.74 um, 1.4001 to 1 | run 12, `make outline` |
+| Clock trees | means within 150 ps, skew at most 300 ps, insertion at most 2.4 ns slow and 1.2 ns fast | `clk` skew 0.263 ns, `axil_clk` 0.038 ns; insertion 2.103 and 2.158 ns (slow), 0.844 and 0.882 ns (fast) | run 12, `make trees` |
+| Static IR drop | 2% per rail | 0.18% (2.18 mV, VSS), fed over every TopMetal1 strap | run 12, `signoff` |
+| Power, workload | (reported) | 46.91 mW, sustained workload at 8.333 ns, typical corner | run 12, `signoff` |
+| DRC and LVS | clean, no waiver | 0 DRC violations, LVS clean, 0 router violations | run 12, `signoff` |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | run 12, `signoff` |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20 | run 12, `signoff` |
 
-Run 7 is `make signoff` in a clean checkout (runs/05-signoff.rst names its
-commits). Run 8 repeated it in another clean checkout with nothing reused and
-gave the same layout, byte for byte, and the same verdicts. The block is flat, so its timing is the sign-off command's own flat
-timing of the routed database with extracted parasitics; there is no
-hierarchy to time across.
+The block is flat, so its timing is the sign-off command's own flat timing
+of the routed database with extracted parasitics; there is no hierarchy to
+time across. Run 11 (the same flow inputs, in another checkout) gave the
+same figures and recorded them in runs/signoff.csv.
 
 ## RTL freeze and outline
 
@@ -67,15 +65,15 @@ which `OUTLINE_CELL_AREA` in `flow/flow.mk` now fixes:
 
 ## Closed and open
 
-Closed in run 7: every group of the sign-off command passed (`SIGNOFF PASS dhz: 30 passed; not applicable: frozen, rebuilt, levels, faults`), and
-the own checks `xcheck`, `hd`, `scan-sim` and `outline` passed, each with its
-bad input failing as it must. The RTL is frozen and the outline is fixed.
+Closed in the release run: every group of the sign-off command passed, and
+the own checks `xcheck`, `hd`, `hd-netlist`, `scan-sim`, `outline`,
+`trees`, `views-load`, `hold-classes` and `bench-w1c-bad` passed, each with
+its bad input failing as it must. The clock trees meet their skew and
+insertion targets, the hand-off views load into a parent at both corners,
+and the hold cells are sorted by cause (runs/07-release.rst).
 
-Open:
+Open, with nothing failing:
 
-* Run 10's sign-off failed rtl, structure, crossings, gatesim, equiv,
-  parasitics, power, ir and size (see `signoff/pending`). The cause is fixed
-  in flow/cts.tcl but not rerun.
 * The cell count is 54,653 against the 32,000 of the plan's estimate, at the
   smallest candidate count that the limits allow.
 * The IR drop is judged with the supply fed over every TopMetal1 strap,
@@ -85,15 +83,21 @@ Open:
   can show (doc/plan.rst, Verification). One of them shows that the
   divider's overflow flag is redundant (DR-19); it is kept in the frozen
   RTL.
+* 557 of the 743 hold cells sit at SRAM inputs, set by the SRAM model's
+  hold time at the fast corner (0.3 to 0.4 ns on `A_DIN`), not by the tree.
+* The equivalence check compares with `scan_en` and `test_mode` low, leaves
+  the `scan_out` bits out, and rests 13 of 22,169 compare points on random
+  simulation instead of a proof; the scan path is covered by `scan-sim`.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of CI (`.ci/run`): model self-tests, the sign-off command on the sources, bench, coverage and mutants, the flow through placement, the early constraint check and the floorplan check with its bad input |
-| `make signoff` | every stage from synthesis to GDS and the views, `signoff run signoff/dhz.toml` with every group, then the own checks; hours |
-| `make gds views` | the flow to the GDS and the hand-off views under `build/flow` |
-| `make own-checks` | the own checks on an existing build: `xcheck`, `hd`, `scan-sim`, `outline`, `trees`, each with its `-bad` input |
+| `make signoff` | every stage from synthesis to GDS and the views, then `signoff run signoff/dhz.toml` with every group and the own checks side by side; hours |
+| `make gds views` | the flow to the GDS and the hand-off views under `build/flow/views` (GDS, LEF, Liberty slow and fast, netlist, SPEF max and min, SDC `func` and `shift`, pin order, scan chains; doc/integration.rst) |
+| `make own-checks` | the own checks on an existing build: `xcheck`, `hd`, `hd-netlist`, `scan-sim`, `outline`, `trees`, `views-load`, `hold-classes`, each with its `-bad` input, and `bench-w1c-bad` |
+| `make worst-paths` | the ten worst setup and hold paths of the final database with their class (a report) |
 | `make bench`, `make unit` | the testbench runs, the unit benches |
 
 Each flow stage saves a database in `build/flow` and is redone only when the
@@ -115,7 +119,7 @@ Python module, and Python 3 with pytest.
 | tests/ | model tests, unit benches, the bench's generated cases, the four-state and 1280x720 checks |
 | constraints/ | one SDC per mode and the flow's SDC |
 | flow/ | ORFS synthesis settings and the own stages from floorplan to GDS and views |
-| scripts/ | the floorplan, scan shift, outline and clock tree checks, cell count and pictures |
+| scripts/ | the floorplan, scan shift, outline, clock tree, views load and hold class checks, the worst path report, cell count and pictures |
 | signoff/ | the sign-off configuration, its locked limits and the open items |
-| doc/ | specification, interface, integration notes and the review table |
+| doc/ | specification, interface, integration notes, release note and the review table |
 | runs/ | the run table and a record of each run that decided something |
