@@ -5,7 +5,7 @@ PYTHON ?= python3
 CANDIDATES ?= 4
 FLOW_THREADS ?= 8
 
-.PHONY: all ci model-test bench unit signoff-quick signoff-mutants signoff-coverage early signoff own-checks clean
+.PHONY: all ci model-test bench unit signoff-quick signoff-mutants signoff-coverage early signoff own-checks ir-tm2 clean
 
 all: place
 
@@ -64,6 +64,15 @@ signoff: gds views $(FLOW_BUILD)/1_synth.v
 
 own-checks: xcheck xcheck-bad hd hd-bad scan-sim scan-sim-bad outline outline-bad trees trees-bad \
     views-load views-load-bad hold-classes hold-classes-bad hd-netlist hd-netlist-bad bench-w1c-bad
+
+# static IR drop with the supply fed only where the chip's TopMetal2 lines cross the straps, at the pitch that
+# doc/integration.rst asks of the chip, instead of over the whole length of every strap
+IR_TM2_PITCH ?= 151.2
+
+ir-tm2: $(FLOW_BUILD)/final.odb
+	IR_DB=$(FLOW_BUILD)/final.odb IR_TM2_PITCH=$(IR_TM2_PITCH) IR_CONFIG=signoff/ir/dhz.toml \
+	    openroad -exit -no_init -threads 1 scripts/ir_sources.tcl
+	signoff run signoff/ir/dhz.toml --only power,ir -j $(FLOW_THREADS) --out build/signoff/ir_tm2
 
 clean:
 	rm -rf build/flow build/signoff
