@@ -133,14 +133,17 @@ ring                        Metal5 and TopMetal1, 5.0 um wide, 2.0 um apart,
 =========================== ===================================================
 
 TopMetal2 is free above the whole block. Run the chip's grid on TopMetal2 from
-west to east across the straps and drop a TopVia2 on every crossing of a
-TopMetal2 VDD line with a VDD strap and of a VSS line with a VSS strap, over
-the whole block, so that every strap is fed along its length. The static IR
+west to east across the straps, with the lines of each net at most 151.2 um
+apart, and drop a TopVia2 on every crossing of a TopMetal2 VDD line with a VDD
+strap and of a VSS line with a VSS strap, over the whole block. The static IR
 drop limit of the requirements is 2% of 1.2 V (24 mV) per rail for the block
 and the chip together. The block's own static drop, fed over every TopMetal1 strap,
-is 0.18% (2.18 mV) on VSS and 0.09% (1.11 mV) on VDD in the release run,
-which leaves 1.82% (21.8 mV) on VSS and 1.91% (22.9 mV) on VDD to the
-chip's grid and bumps.
+is 0.18% (2.18 mV) on VSS and 0.09% (1.11 mV) on VDD in the release run.
+Fed only at the crossings of TopMetal2 lines 151.2 um apart (``make ir-tm2``,
+run 14), it is 0.18% (2.20 mV) on VSS and 0.10% (1.14 mV) on VDD, which
+leaves 1.82% (21.8 mV) on VSS and 1.90% (22.9 mV) on VDD to the chip's
+grid and bumps. Nearly all of the block's drop is in Metal1 to Metal5, so a
+denser TopMetal2 grid gains little.
 
 Layers
 ------
