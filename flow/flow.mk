@@ -221,7 +221,15 @@ $(VIEWS)/dhz_%.lib: $(FLOW_BUILD)/views.hash
 	$(FLOW_OPENROAD) VIEW_CORNER=$* openroad -exit -no_init -threads $(FLOW_THREADS) \
 	    -log $(FLOW_BUILD)/logs/views_$*.log flow/views_liberty.tcl
 
+# Keep one thread count for each build folder, because the placer and router give another layout at another count
+# and the stamps above don't hold it
 flow-force:
+	@mkdir -p $(FLOW_BUILD)
+	@if [ -f $(FLOW_BUILD)/threads ] && [ "$$(cat $(FLOW_BUILD)/threads)" != "$(FLOW_THREADS)" ]; then \
+	    echo "$(FLOW_BUILD) was built with FLOW_THREADS=$$(cat $(FLOW_BUILD)/threads), not $(FLOW_THREADS): use that count or an empty folder"; \
+	    exit 1; \
+	fi
+	@echo "$(FLOW_THREADS)" > $(FLOW_BUILD)/threads
 
 # Floorplan and scan check on the placed database
 FLOW_CHECK = $(FLOW_OPENROAD) $(call flow_env,$(FLOORPLAN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)) \

@@ -1,0 +1,107 @@
+Runs 13 to 17: release bars, feed points, strict antennas, run 7's hold cells and a second mutant draw
+=======================================================================================================
+
+These runs read the release layout (run 11's build, byte for byte that of
+run 12) or rebuild an older one. None of them changed the layout.
+
+Run 13: the release bars
+------------------------
+
+``signoff run signoff/dhz.toml --release -j 8`` in the project checkout on
+commit a085171, on run 11's build (``build/signoff/release``, 30 minutes)::
+
+    PASS  drc          3 of 3 items passed, 1669 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The lock group passed here as well, which the clean clone of run 12 could
+not run. The release bars leave the kit's extra DRC rules and the density
+check out; run 11's full run ran both and passed.
+
+Run 14: supply fed under a TopMetal2 grid
+-----------------------------------------
+
+``make ir-tm2`` writes signoff/ir/dhz.toml, the sign-off configuration with
+``power.sources`` only where TopMetal2 lines of each net, 151.2 um apart,
+would cross the TopMetal1 straps (270 points on VDD, 252 on VSS), and runs
+the power and IR groups with it. Its first run was made with the target's
+two commands by hand, the second by the target; both gave the same figures.
+
+====== ============================= ===================================
+Rail   Fed over every strap (run 11) Fed at the crossings (run 14)
+====== ============================= ===================================
+VDD    1.11 mV (0.09%)               1.14 mV (0.10%)
+VSS    2.18 mV (0.18%)               2.20 mV (0.18%)
+====== ============================= ===================================
+
+The straps spread the current well: a strap carries about 1.6 mA, and 151 um
+of 2.2 um TopMetal1 drops well under 0.1 mV. The drop is in Metal1 to
+Metal5. doc/integration.rst now asks the chip for TopMetal2 lines at most
+151.2 um apart and gives the run 14 figures.
+
+Run 15: the strict antenna reading
+----------------------------------
+
+``make antenna-strict`` runs the kit's antenna deck with two changes: a
+net's ratio counts as protected only by a diode of its own, and a driver
+joined only through a higher metal protects nothing. On the release GDS
+(25 minutes, ``build/checks/antenna/summary.txt``)::
+
+    over 200 Ant.b_Metal4 ratio 206.3 at polygon: (1448.095,208.17;1448.095,208.73;1448.225,208.73;1448.225,208.17)
+    over 200 Ant.b_Metal4 ratio 206.3 at polygon: (1448.095,206.145;1448.095,207.13;1448.225,207.13;1448.225,206.145)
+    over 200 Ant.b_Metal4 ratio 202.3 at polygon: (1343.305,236.42;1343.305,237.42;1343.435,237.42;1343.435,236.42)
+    over 200 Ant.b_Metal4 ratio 202.3 at polygon: (1342.42,234.95;1342.42,235.69;1342.55,235.69;1342.55,234.95)
+    4 gates over the ratio of 200, 0 over 220
+
+The four gates lie on two nets. The first pair is inside ``u_hist.u_macro``,
+7 um from its ``A_DIN[21]`` pin; the second is the ``D`` input of
+``u_solver.u_window.hist_word[4]``, driven by that macro's read data. The
+ratios are 1 and 3% over the rule's 200, within the 220 that this reading
+lets stand, so no diode was added. The kit's own deck, which sign-off runs,
+passes them. The check fails above 220, and on its bad inputs
+(tests/cases/antenna/over_limit.lyrdb with a gate at 230, and an empty
+report).
+
+Run 16: run 7's hold cells by class
+-----------------------------------
+
+Run 7's database was not kept, so its hold cells had no classes; run 10 was
+the first run with them. Run 16 is ``make gds FLOW_THREADS=8`` in a clean clone of
+commit 4a6ddc3 (run 8's record commit, with run 7's flow), 1 hour 50
+minutes beside other work. It reproduces run 7: the ECO inserted 755 hold
+buffers, and ``make trees`` gives 0.858 ns of ``clk`` skew and 3.264 ns of
+mean insertion at the slow corner on the final extraction, as run 7 did.
+``make hold-classes`` on it (runs/08-run7_hold_classes.txt):
+
+============================ ========== ========== =====================================
+Class                        Run 16     Run 11     Cause of the change
+                             (= run 7)  (release)
+============================ ========== ========== =====================================
+skew inside ``clk``          263        7          the tree now balances gated and free
+                                                   sinks (0.858 to 0.263 ns)
+scan data                    674        34         short scan hops failed on the same
+                                                   skew
+input ports                  102        65         insertion delay 3.26 to 2.10 ns
+between the clocks           69         80         the 0.20 ns hold uncertainty
+SRAM inputs                  291        557        the macros were clocked about 0.5 ns
+                                                   early in run 7; now they sit inside
+                                                   the register spread and the SRAM
+                                                   model's hold time on ``A_DIN`` is
+                                                   met by delay cells
+total (tree stage, global    1,399 (469, 743 (307,
+route, ECO)                  159, 771)  150, 286)
+============================ ========== ========== =====================================
+
+The classifier counts 771 cells first seen in the ECO database of run 16,
+against the 755 buffers that the ECO's repair reported; the difference of 16
+was not traced. Fixing the tree halved the hold cells. The SRAM class grew because the early macro clock of run 7,
+which hid the SRAM hold time, is gone; a designed early offset for the
+macros would trade those cells for setup margin on the SRAM inputs and was
+not tried.
+
+Run 17: a second mutant draw
+----------------------------
+
+To be completed.

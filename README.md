@@ -36,7 +36,7 @@ recorded the sign-off figures in runs/signoff.csv.
 | Size | about 32,000 cells (estimate) | 54,653 logic cells at 4 candidates | run 12, `signoff` |
 | Outline | 1.4 to 1 from 52% utilization | die 2,027.04 x 1,447.74 um, 1.4001 to 1 | run 12, `make outline` |
 | Clock trees | means within 150 ps, skew at most 300 ps, insertion at most 2.4 ns slow and 1.2 ns fast | `clk` skew 0.263 ns, `axil_clk` 0.038 ns; insertion 2.103 and 2.158 ns (slow), 0.844 and 0.882 ns (fast) | run 12, `make trees` |
-| Static IR drop | 2% per rail | 0.18% (2.18 mV, VSS), fed over every TopMetal1 strap | run 12, `signoff` |
+| Static IR drop | 2% per rail | 0.18% (2.18 mV, VSS), fed over every TopMetal1 strap; 0.18% (2.20 mV, VSS) fed only under TopMetal2 lines 151.2 um apart | run 12, `signoff`; run 14, `make ir-tm2` |
 | Power, workload | (reported) | 46.91 mW, sustained workload at 8.333 ns, typical corner | run 12, `signoff` |
 | DRC and LVS | clean, no waiver | 0 DRC violations, LVS clean, 0 router violations | run 12, `signoff` |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | run 12, `signoff` |
@@ -76,9 +76,14 @@ Open, with nothing failing:
 
 * The cell count is 54,653 against the 32,000 of the plan's estimate, at the
   smallest candidate count that the limits allow.
-* The IR drop is judged with the supply fed over every TopMetal1 strap,
-  because the chip's bump positions are not known yet.
-* The stricter copy of the kit's antenna deck was not run on the GDS.
+* The IR drop of the sign-off run is judged with the supply fed over every
+  TopMetal1 strap. Fed only where TopMetal2 lines 151.2 um apart cross the
+  straps, it is the same within 0.03 mV (run 14); the chip's bumps and grid
+  are not known.
+* The strict reading of the kit's antenna deck (`make antenna-strict`,
+  run 15) finds two nets at ratios of 202.3 and 206.3 against the rule's
+  200, under the 220 that may stand; the kit's own deck passes them. It was
+  added to the own checks after the release run, which did not run it.
 * Five mutants survive the bench. Each was traced to a change that no port
   can show (doc/plan.rst, Verification). One of them shows that the
   divider's overflow flag is redundant (DR-19); it is kept in the frozen
@@ -96,12 +101,15 @@ Open, with nothing failing:
 | `make ci` | the test command of CI (`.ci/run`): model self-tests, the sign-off command on the sources, bench, coverage and mutants, the flow through placement, the early constraint check and the floorplan check with its bad input |
 | `make signoff` | every stage from synthesis to GDS and the views, then `signoff run signoff/dhz.toml` with every group and the own checks side by side; hours |
 | `make gds views` | the flow to the GDS and the hand-off views under `build/flow/views` (GDS, LEF, Liberty slow and fast, netlist, SPEF max and min, SDC `func` and `shift`, pin order, scan chains; doc/integration.rst) |
-| `make own-checks` | the own checks on an existing build: `xcheck`, `hd`, `hd-netlist`, `scan-sim`, `outline`, `trees`, `views-load`, `hold-classes`, each with its `-bad` input, and `bench-w1c-bad` |
+| `make own-checks` | the own checks on an existing build: `xcheck`, `hd`, `hd-netlist`, `scan-sim`, `outline`, `trees`, `views-load`, `hold-classes`, `antenna-strict`, each with its `-bad` input, and `bench-w1c-bad` |
+| `make ir-tm2` | the sign-off command's power and IR groups with the supply fed only where TopMetal2 lines 151.2 um apart cross the straps (writes signoff/ir/dhz.toml) |
 | `make worst-paths` | the ten worst setup and hold paths of the final database with their class (a report) |
 | `make bench`, `make unit` | the testbench runs, the unit benches |
 
 Each flow stage saves a database in `build/flow` and is redone only when the
-content of its inputs changes. Make `build/` a link to a cache folder if you
+content of its inputs changes. The layout depends on the thread count as
+well, so the flow keeps the count of each build folder in `build/flow/threads`
+and stops on another one (the default is 8). Make `build/` a link to a cache folder if you
 want to keep it between checkouts.
 
 You need the tools of the IHP SG13G2 machine image: `signoff` (the sign-off
