@@ -47,9 +47,9 @@
       "+test=resets",
       "+test=settings",
       "+test=widths",
-      "+test=short_frames",
+      "+test=short_frames +then=coef_depth",
       "+test=aborted",
-      "+test=collisions",
+      "+test=collisions +then=extremes",
       "+test=large"
     ]
   },

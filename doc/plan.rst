@@ -803,32 +803,76 @@ Run               Covers
                   cycles, malformed frames
 ``large``         320x160 and 300x164 frames: block columns and rows beyond the
                   small cases, partial edge blocks, a ring-slot hold
+``extremes``      a window whose exponent is 1, a partial block whose candidate
+                  choice depends on the rounding of ``S``, and 32x512 frames
+                  whose 16 block rows reach row 15 of the coefficient memory
+                  with both parity tags
+``coef_depth``    a 544x432 frame (17 block columns, 14 block rows) and the first
+                  40 lines of the next, so that every address bit of the odd
+                  coefficient memory is used and row 1 is read back after row 13
+                  was written
 ================= ===============================================================
+
+The sign-off command allows twelve bench runs, so ``extremes`` runs in the
+same simulation as ``collisions`` (``+test=collisions +then=extremes``), and
+``coef_depth`` in the same simulation as ``short_frames``. After the first case
+passes, the testbench asserts both resets and starts the second from the
+register defaults.
 
 A 1280x720 frame pair with lines back to back runs outside the sign-off bench
 (``make hd``) and prints the same figures. The unit benches in ``tests/unit``
 compare each unit with the model on its own.
 
-Five mutants of the sign-off draw survive the bench, and each was traced to a
-change that no port can show:
+Mutants of two draws survive the bench, the sign-off draw (1) and the draw of
+``--seed 2`` (2). Each was traced to a change that no port can show:
 
-=============================== ===============================================
-Mutant                          Why the ports can't show it
-=============================== ===============================================
-``dhz_rowacc.v:197``, the       the extra value is overwritten at the next
-accumulator also loads on a     segment start before anything reads it
-segment's last pixel
-``dhz_divider.v:107``, overflow the remainder never crosses the divisor within
-taken at every step             a division, and an overflow already sets
-                                quotient bit 15, which saturates the gain
-``dhz_input.v:267``,            every start of frame reloads it, and pixels
-``frame_first`` without reset   before the first start are passed through
-``dhz_rowacc.v:326``, ``emit``  it differs only until the first clock edge in
-without reset                   reset, and the entry it loads is never read
-``dhz_solver_core.v:793``,      the wrong mantissa is written after its last
-cofactor A22 also written into  reader and rewritten before the next solve
-mantissa d
-=============================== ===============================================
+=============================== ===== ==========================================
+Mutant                          Draw  Why the bench does not show it
+=============================== ===== ==========================================
+``dhz_rowacc.v:197``, the       1     the extra value is overwritten at the
+accumulator also loads on a           next segment start before anything
+segment's last pixel                  reads it
+``dhz_divider.v:107``, overflow 1     the remainder never crosses the divisor
+taken at every step                   within a division, and an overflow
+                                      already sets quotient bit 15, which
+                                      saturates the gain
+``dhz_input.v:267``,            1     every start of frame reloads it, and
+``frame_first`` without reset         pixels before the first start are passed
+                                      through
+``dhz_rowacc.v:326``, ``emit``  1, 2  it differs only until the first clock
+without reset                         edge in reset, and the entry it loads is
+                                      never read
+``dhz_solver_core.v:793``,      1     the wrong mantissa is written after its
+cofactor A22 also written into        last reader and rewritten before the
+mantissa d                            next solve
+``dhz_divider.v:46``, ``busy``  2     a reset in mid-division leaves one
+without reset                         ``done`` pulse after the release, which
+                                      writes the reciprocal or a gain while
+                                      the core is idle, and every solve writes
+                                      all four again before it reads them
+``dhz.v:652``, ``odd_ren`` also 2     a write then also reads, so the macro
+high during writes                    output shows the written word. Every
+                                      reader captures the output on the first
+                                      clocked edge after its own read, a write
+                                      waits for a cycle without a read, and a
+                                      macro that was not read is selected away
+``dhz_sram_256x32.v:14``,       2     the same write-through read in
+``u_trans`` read enable stuck         ``u_trans``. The transmission unit and
+at 1                                  the solver each capture the output on
+                                      the edge after their own read.
+``dhz_coef.v:393``,             2     identity lines then fetch their next
+``identity_p0`` stuck at 0            columns too. The interpolation replaces
+                                      those words with identity coefficients,
+                                      and each fetch ends before its line
+                                      does, so that no hold follows.
+``dhz_rowacc.v:334``,           2     ``read_full`` is then set for one cycle,
+``read_last`` not cleared by          two cycles after a flush. A segment
+a flush                               that can be in the working slot then
+                                      belongs to the flushed frame, whose
+                                      statistics no later frame uses.
+=============================== ===== ==========================================
+
+The last two were traced by reading the RTL, and no proof or run backs them.
 
 Other checks outside the sign-off command are a four-state reset simulation in
 Icarus (``make xcheck``), a scan shift simulation through every chain of the

@@ -4,34 +4,13 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
-# runs of the bench, as in design.json
-PLUSARGS=(
-    "+test=workload"
-    "+test=receiver"
-    "+test=backpressure +seed=1"
-    "+test=backpressure +seed=2"
-    "+test=stalls"
-    "+test=resets"
-    "+test=settings"
-    "+test=widths"
-    "+test=short_frames"
-    "+test=aborted"
-    "+test=collisions"
-    "+test=large"
-)
-PERIOD="+period_ns=8.333"
-
-# print the list for design.json
-if [[ "${1:-}" == "--list" ]]; then
-    printf '"plusargs": ['
-    separator=""
-    for entry in "${PLUSARGS[@]}"; do
-        printf '%s"%s"' "$separator" "$entry"
-        separator=", "
-    done
-    printf ']\n'
-    exit 0
+# runs of the bench, read from design.json
+mapfile -t PLUSARGS < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+if [[ ${#PLUSARGS[@]} -eq 0 ]]; then
+    echo "run_bench: no bench runs in design.json"
+    exit 1
 fi
+PERIOD="+period_ns=8.333"
 
 # build folder, RTL folder (a mutated copy, for example) and compile threads
 BUILD="${BENCH_BUILD:-build/tb}"
