@@ -116,13 +116,39 @@ DR-21 medium   A mean insertion delay of 3.3 ns at the      Target derived in pl
                path that does not share it.                 ns fast.                                     ns fast; doc/integration.rst.
 DR-22 medium   The routed ECO inserts 755 hold buffers      DR-20 cut the ECO's buffers to 286. Hold     ``make hold-classes`` of run 12: 743
                with no record of their causes.              cells are sorted by cause per stage.         cells, 557 at SRAM inputs, 7 from skew
-                                                                                                         (runs/07-release.rst).
+                                                                                                         (runs/07-release.rst); of run 16, run 7
+                                                                                                         rebuilt: 1,399 cells, 263 from skew and
+                                                                                                         674 on scan hops
+                                                                                                         (runs/08-after-release.rst).
 DR-23 medium   A write 1 to clear is given as "about three  Exact edge in interface.rst (``clk`` edge 3  Bench run ``test=collisions``;
                ``clk`` cycles", which a bench can't check.  after the accepting ``axil_clk`` edge).      ``make bench-w1c-bad`` (early and late).
 DR-24 high     The leaf buffer and its clock net share a    The net is named ``<gate>_gclk``.            Sign-off groups rtl, gatesim and
-                                                                                                         parasitics of runs 11 and 12;
-                                                                                                         ``make hold-classes`` reads the SPEF with
+               name: yosys rejects the netlist and 993                                                   parasitics of runs 11 and 12;
+               nets lose their SPEF parasitics.                                                          ``make hold-classes`` reads the SPEF with
                                                                                                          no warning.
-               name: yosys rejects the netlist and 993
-               nets lose their SPEF parasitics.
+===== ======== ============================================ ============================================ ===========================================
+
+Findings after the release
+--------------------------
+
+These came from a second mutant draw, the strict antenna reading, the IR drop
+with the chip's feed points and a reading of the flow's stamps.
+
+===== ======== ============================================ ============================================ ===========================================
+ID    Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ ===========================================
+DR-25 medium   The mutants of ``--seed 2`` survive the      Bench cases ``extremes`` (after              ``signoff run --only mutants --seed 2``,
+               bench 7 of 30 times (at least 26 caught are  ``collisions``) and ``coef_depth`` (after    run 17: 27 of 30 and 17 of 20; the
+               needed): no run reaches exponent 1, a tie    ``short_frames``). The RTL is unchanged.     sign-off draw still 29 and 16; the plan
+               that the rounding of ``S`` decides, row 15                                                lists each survivor.
+               with both tags, or word 256 of the odd
+               coefficient memory.
+DR-26 low      The strict reading of the antenna deck       None: both ratios are under the 220 that     ``make antenna-strict`` (an own check
+               (diodes of the net's own only) finds two     may stand, and the kit's own deck passes.    since run 15), bad input at 230.
+               nets at 202.3 and 206.3 against 200.
+DR-27 low      An IR drop fed over every strap says         doc/integration.rst asks for TopMetal2       ``make ir-tm2``, run 14: 2.20 mV on VSS.
+               nothing of the chip's grid pitch.            lines at most 151.2 um apart.
+DR-28 low      The stage stamps don't hold the thread       The flow keeps the count in                  Seen to stop a folder stamped 8 that was
+               count, so a folder built at another count    ``build/flow/threads`` and stops on another  called with 4.
+               is taken as up to date.                      one.
 ===== ======== ============================================ ============================================ ===========================================

@@ -641,8 +641,8 @@ carries, and takes only the fields that it uses.
 =================================== ===== =======================================================
 Port                                Dir   Meaning
 =================================== ===== =======================================================
-``s_axis_tdata[23:0]``, ``_tvalid``, in   pixel input port
-``_tuser``, ``_tlast``
+``s_axis_tdata[23:0]``,             in    pixel input port
+``_tvalid``, ``_tuser``, ``_tlast``
 ``s_axis_tready``                   out   register: ``!stall_next`` and no hold, low in reset
 ``stall_next``                      in    the stall register's next value, from ``dhz_outbuf``
 ``set_width[10:0]``,                in    register values (``axil_clk`` domain), taken on the

@@ -85,3 +85,23 @@ Nothing fails; signoff/pending is empty. These stay open:
 - Equivalence compares with ``scan_en`` and ``test_mode`` low, without the
   ``scan_out`` bits, and 13 of 22,169 compare points rest on 20,000 random
   cycles instead of a proof. The scan path is covered by ``make scan-sim``.
+
+Changes since 1.0
+-----------------
+
+The layout and the hand-off set are those of 1.0. The work on the main branch
+after the release is recorded in runs/08-after-release.rst:
+
+- The release bars (``signoff run --release``) pass on the release layout
+  (run 13).
+- doc/integration.rst asks the chip for TopMetal2 lines at most 151.2 um
+  apart. Fed only at their crossings with the straps, the block drops 2.20 mV
+  on VSS and 1.14 mV on VDD (``make ir-tm2``, run 14).
+- ``make antenna-strict`` joins the own checks. On the release GDS it finds
+  two nets at antenna ratios of 202.3 and 206.3, under the 220 that may stand
+  (run 15).
+- Run 7, rebuilt, gives the hold cells before the closure work by class
+  (run 16).
+- Two bench cases, ``extremes`` and ``coef_depth``, catch mutants of a second
+  draw that the 1.0 bench let through (run 17).
+- The flow stops on a build folder made at another thread count.

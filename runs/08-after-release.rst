@@ -1,4 +1,4 @@
-Runs 13 to 17: release bars, feed points, strict antennas, run 7's hold cells and a second mutant draw
+Runs 13 to 18: release bars, feed points, strict antennas, run 7's hold cells and a second mutant draw
 =======================================================================================================
 
 These runs read the release layout (run 11's build, byte for byte that of
@@ -70,8 +70,8 @@ Run 16: run 7's hold cells by class
 Run 7's database was not kept, so its hold cells had no classes; run 10 was
 the first run with them. Run 16 is ``make gds FLOW_THREADS=8`` in a clean clone of
 commit 4a6ddc3 (run 8's record commit, with run 7's flow), 1 hour 50
-minutes beside other work. It reproduces run 7: the ECO inserted 755 hold
-buffers, and ``make trees`` gives 0.858 ns of ``clk`` skew and 3.264 ns of
+minutes beside other work. It reproduces run 7: the flow's final timing is
++0.155 ns setup and +0.073 ns hold, the ECO inserted 755 hold buffers, and ``make trees`` gives 0.858 ns of ``clk`` skew and 3.264 ns of
 mean insertion at the slow corner on the final extraction, as run 7 did.
 ``make hold-classes`` on it (runs/08-run7_hold_classes.txt):
 
@@ -90,8 +90,10 @@ SRAM inputs                  291        557        the macros were clocked about
                                                    the register spread and the SRAM
                                                    model's hold time on ``A_DIN`` is
                                                    met by delay cells
-total (tree stage, global    1,399 (469, 743 (307,
-route, ECO)                  159, 771)  150, 286)
+total                        1,399      743
+tree stage                   469        307
+global route                 159        150
+ECO                          771        286
 ============================ ========== ========== =====================================
 
 The classifier counts 771 cells first seen in the ECO database of run 16,
@@ -104,4 +106,36 @@ not tried.
 Run 17: a second mutant draw
 ----------------------------
 
-To be completed.
+The sign-off command draws its mutants from a seed. With ``--seed 2`` the
+1.0 bench failed the mutant group (``build/signoff/mutants_seed2``)::
+
+    FAIL  mutants      1 of 2 items passed, 277 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+
+Of the seven survivors in group ``all``, four change what the ports show:
+the exponent of a window whose largest value has 17 bits, the rounding of
+``S`` on a candidate tie, row 15 of the coefficient memory with both parity
+tags, and word 256 of the odd coefficient memory, which only a frame of 17
+block columns and 14 block rows followed by a second frame reaches. No bench
+case reached any of them. Two new cases do, from the model as every case:
+``extremes`` and ``coef_depth``. The command allows twelve bench runs, so
+each follows an existing case in the same simulation (``+then=NAME``, after
+both resets). The RTL is unchanged. With the new bench, on commit 245abaf's
+bench files:
+
+=================================== ================= =================
+Draw                                ``all``           ``control``
+=================================== ================= =================
+sign-off draw, 1.0 bench            29 of 30          16 of 20
+sign-off draw, new bench            29 of 30          16 of 20
+``--seed 2``, 1.0 bench             23 of 30 (fails)  17 of 20
+``--seed 2``, new bench             27 of 30          17 of 20
+=================================== ================= =================
+
+A copy of the RTL with ``A_ADDR[8]`` of the odd coefficient macro tied high
+fails the new run (``BENCH FAIL pixel 244256 (frame 2, x 0, y 17)``). The
+three survivors of ``all`` that remain (a divider ``busy`` without reset, and
+two read enables held high during writes) and the three of ``control``
+change nothing at the ports; doc/plan.rst gives the reason for each. Two of
+those reasons rest on reading the RTL alone, with no proof or run behind
+them. The longest bench run is now 6.6 s, against the limit of 40 s.
