@@ -10,6 +10,13 @@ THREADS="${W1C_THREADS:-4}"
 STATUS=rtl/dhz_status.v
 TEST=collisions
 
+# the bench run that holds the test, named as tests/run_bench.sh names its log
+RUN=$(python3 -c 'import json, sys; print(next(entry for entry in json.load(open("design.json"))["bench"]["plusargs"] if entry.split()[0] == "+" + sys.argv[1]))' "test=$TEST" | sed 's/^+//; s/ +/,/g')
+if [[ -z "$RUN" ]]; then
+    echo "w1c: FAIL no bench run of test=$TEST in design.json"
+    exit 1
+fi
+
 # the clk edge that the bench expects the clear on
 CLEAR_EDGE=$(sed -n 's/^ *localparam int CLEAR_EDGE = \([0-9][0-9]*\);.*/\1/p' tb/dhz_tb.sv)
 if [[ -z "$CLEAR_EDGE" ]]; then
@@ -59,14 +66,14 @@ run_bench() {
 
 # The good RTL must pass and put the edge where the bench expects it
 check_good() {
-    local log="$BUILD/good/run.test=$TEST.log"
+    local log="$BUILD/good/run.$RUN.log"
     make_copy good 0 || return 1
     if ! run_bench good; then
         echo "w1c: good: FAIL the bench fails on the unchanged RTL"
         return 1
     fi
-    if ! grep -q "^PASS  test=$TEST " "$BUILD/good/bench.txt"; then
-        echo "w1c: good: FAIL no PASS line for test=$TEST"
+    if ! grep -q "^PASS  $RUN " "$BUILD/good/bench.txt"; then
+        echo "w1c: good: FAIL no PASS line for $RUN"
         return 1
     fi
     if ! grep -q "^sweep: a clear beats an error up to $((CLEAR_EDGE - 2)) edges after the write, the error stays from $((CLEAR_EDGE - 1)) edges" "$log"; then
@@ -82,7 +89,7 @@ check_bad() {
     local variant=$1
     local expected_lines=$2
     local actual_edge=$3
-    local log="$BUILD/$variant/run.test=$TEST.log"
+    local log="$BUILD/$variant/run.$RUN.log"
     local message
     make_copy "$variant" "$expected_lines" || return 1
     if run_bench "$variant"; then
