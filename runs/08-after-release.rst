@@ -139,3 +139,27 @@ two read enables held high during writes) and the three of ``control``
 change nothing at the ports; doc/plan.rst gives the reason for each. Two of
 those reasons rest on reading the RTL alone, with no proof or run behind
 them. The longest bench run is now 6.6 s, against the limit of 40 s.
+
+Run 18: make signoff with the new bench
+---------------------------------------
+
+``make signoff FLOW_THREADS=8`` in the project checkout on commit 245abaf,
+on run 11's build. Every flow stage was up to date by content, so the
+command and the own checks ran on the release layout. The command took 91
+minutes, most of it in DRC beside the own checks::
+
+    PASS  bench        16 of 16 items passed, 42 s
+    PASS  gatesim      24 of 24 items passed, 1730 s
+    PASS  mutants      2 of 2 items passed, 1806 s
+    PASS  drc          3 of 3 items passed, 5462 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures are those of runs/signoff.csv: setup +0.056 ns, hold +0.063 ns,
+46.91 mW. Every own check passed but one. ``bench-w1c-bad`` failed on the
+unchanged RTL, because its script still looked for the log of a run named
+``test=collisions``, which now runs as ``test=collisions,then=extremes``.
+The script now takes the run's name from design.json (commit 5819ec7), and
+``make bench-w1c-bad`` then passed on its own: the unchanged RTL passes, and
+the early and late copies fail on the W1C edge check. The new own check
+``antenna-strict`` passed with the figures of run 15.

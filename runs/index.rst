@@ -25,4 +25,5 @@ Run   Stage        CANDIDATES WNS (ns) TNS (ns)  Hold (ns) Overflow  DRC   Cell 
 12    sign-off     4          +0.056   0.000     +0.063    0         0     1,080,510       07-release.rst
 13    sign-off     4          +0.056   0.000     +0.063    0         0     1,080,510       08-after-release.rst
 16    final        4          +0.155   0.000     +0.073    0         n/a   n/a             08-after-release.rst
+18    sign-off     4          +0.056   0.000     +0.063    0         0     1,080,510       08-after-release.rst
 ===== ============ ========== ======== ========= ========= ========= ===== =============== ======================

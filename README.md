@@ -22,6 +22,14 @@ passed in run 11), and every own check passed with its bad input failing
 (runs/07-release.rst). Its layout is byte for byte that of run 11, which
 recorded the sign-off figures in runs/signoff.csv.
 
+After the release, the main branch added bench cases, own checks and notes,
+but no change to the layout (runs/08-after-release.rst). Run 18, `make signoff`
+on commit 245abaf with the release layout, gave `SIGNOFF PASS dhz: 30 passed;
+not applicable: frozen, rebuilt, levels, faults`, and every own check passed
+but `bench-w1c-bad`, whose script missed the renamed collisions run. It was
+mended in 5819ec7 and then passed on its own. The release bars
+(`signoff run --release`, run 13) pass as well.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run |
@@ -40,7 +48,7 @@ recorded the sign-off figures in runs/signoff.csv.
 | Power, workload | (reported) | 46.91 mW, sustained workload at 8.333 ns, typical corner | run 12, `signoff` |
 | DRC and LVS | clean, no waiver | 0 DRC violations, LVS clean, 0 router violations | run 12, `signoff` |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | run 12, `signoff` |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20 | run 12, `signoff` |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20; with `--seed 2` 27 of 30, 17 of 20 (the 1.0 bench: 23 of 30) | run 12, run 18, `signoff`; run 17 |
 
 The block is flat, so its timing is the sign-off command's own flat timing
 of the routed database with extracted parasitics; there is no hierarchy to
@@ -84,10 +92,11 @@ Open, with nothing failing:
   run 15) finds two nets at ratios of 202.3 and 206.3 against the rule's
   200, under the 220 that may stand; the kit's own deck passes them. It was
   added to the own checks after the release run, which did not run it.
-* Five mutants survive the bench. Each was traced to a change that no port
-  can show (doc/plan.rst, Verification). One of them shows that the
-  divider's overflow flag is redundant (DR-19); it is kept in the frozen
-  RTL.
+* Five mutants of the sign-off draw and six of the `--seed 2` draw survive
+  the bench. Each was traced to a change that no port can show (doc/plan.rst,
+  Verification); two of those traces rest on reading the RTL alone. One
+  shows that the divider's overflow flag is redundant (DR-19); it is kept in
+  the frozen RTL.
 * 557 of the 743 hold cells sit at SRAM inputs, set by the SRAM model's
   hold time at the fast corner (0.3 to 0.4 ns on `A_DIN`), not by the tree.
 * The equivalence check compares with `scan_en` and `test_mode` low, leaves
@@ -127,7 +136,7 @@ Python module, and Python 3 with pytest.
 | tests/ | model tests, unit benches, the bench's generated cases, the four-state and 1280x720 checks |
 | constraints/ | one SDC per mode and the flow's SDC |
 | flow/ | ORFS synthesis settings and the own stages from floorplan to GDS and views |
-| scripts/ | the floorplan, scan shift, outline, clock tree, views load and hold class checks, the worst path report, cell count and pictures |
-| signoff/ | the sign-off configuration, its locked limits and the open items |
+| scripts/ | the floorplan, scan shift, outline, clock tree, views load, hold class and strict antenna checks, the IR feed points, the worst path report, cell count and pictures |
+| signoff/ | the sign-off configuration, its locked limits, the open items, and in ir/ the configuration that `make ir-tm2` writes |
 | doc/ | specification, interface, integration notes, release note and the review table |
 | runs/ | the run table and a record of each run that decided something |
