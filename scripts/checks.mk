@@ -110,3 +110,30 @@ antenna-strict-bad:
 	grep -q '^FAIL Ant.b_Metal3 ratio 230.0' $(ANTENNA_BUILD)/cases/over_limit.txt
 	echo '<report-database/>' > $(ANTENNA_BUILD)/cases/empty.lyrdb
 	! $(PYTHON) scripts/antenna_summary.py $(ANTENNA_BUILD)/cases/empty.lyrdb $(ANTENNA_LIMIT)
+
+# Clock gate and load-enable duty on the workload, from a yosys netlist of the RTL run under the bench in place of
+# the RTL. Set DUTY_RTL to measure another RTL folder.
+DUTY_BUILD ?= build/duty
+DUTY_RTL ?= rtl
+DUTY = $(PYTHON) scripts/duty.py --rtl $(DUTY_RTL) --build $(DUTY_BUILD) --threads 4
+
+.PHONY: duty duty-bad
+duty:
+	@mkdir -p $(DUTY_BUILD)
+	set -o pipefail; $(DUTY) | tee $(DUTY_BUILD)/duty.log
+
+# The tables must not be written from a group list that names a register missing from the netlist, nor from a run
+# log without the bench's pass line. Both cases judge the counts of the last duty run.
+duty-bad:
+	@mkdir -p $(DUTY_BUILD)/cases
+	test -s $(DUTY_BUILD)/counts.tsv || { echo "FAIL duty-bad: no counts in $(DUTY_BUILD), run make duty first"; exit 1; }
+	{ cat $(DUTY_BUILD)/groups.list.tsv; printf 'u_status\tframe_spare[15:0]\t16\tclk\tu_status.u_cg_status\tyes\n'; } \
+	    > $(DUTY_BUILD)/cases/missing_register.tsv
+	set -o pipefail; ! $(DUTY) --report-only --groups $(DUTY_BUILD)/cases/missing_register.tsv \
+	    --out $(DUTY_BUILD)/cases/missing_register | tee $(DUTY_BUILD)/cases/missing_register.log
+	grep -q '^FAIL group u_status:frame_spare\[15:0\]: no such enable group' $(DUTY_BUILD)/cases/missing_register.log
+	! grep '^FAIL' $(DUTY_BUILD)/cases/missing_register.log | grep -v '^FAIL group u_status:frame_spare'
+	grep -v '^BENCH PASS$$' '$(DUTY_BUILD)/bench/run.test=workload.log' > $(DUTY_BUILD)/cases/no_pass.log
+	set -o pipefail; ! $(DUTY) --report-only --log $(DUTY_BUILD)/cases/no_pass.log \
+	    --out $(DUTY_BUILD)/cases/no_pass | tee $(DUTY_BUILD)/cases/no_pass.log.judged
+	grep -q '^FAIL bench: .* does not end with BENCH PASS' $(DUTY_BUILD)/cases/no_pass.log.judged

@@ -39,3 +39,5 @@ hd-netlist-bad:
 
 tests-clean:
 	rm -rf build/xcheck build/hd build/hd_netlist
+
+include tests/compare/compare.mk

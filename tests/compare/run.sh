@@ -1,0 +1,186 @@
+#!/usr/bin/env bash
+# Lockstep comparison against release 1.0
+# Usage: tests/compare/run.sh [--bad]
+set -uo pipefail
+
+HERE=$(cd "$(dirname "$0")" && pwd)
+REPO=$(cd "$HERE/../.." && pwd)
+RELEASE=cb8332e
+
+# folders and knobs; the build folder is relative to the calling directory
+BUILD=$(realpath -m "${COMPARE_BUILD:-build/compare}")
+RTL=$(realpath -m "${COMPARE_RTL:-$REPO/rtl}")
+THREADS="${COMPARE_THREADS:-4}"
+CYCLES="${COMPARE_CYCLES:-3000000}"
+read -r -a SEEDS <<< "${COMPARE_SEEDS:-1 2 3 4 5 6 7 8}"
+SRAM="${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+GATE="$REPO/tb/models/sg13g2_slgcp_1.v"
+
+mode=good
+case "${1:-}" in
+    "") ;;
+    --bad) mode=bad ;;
+    *)
+        echo "usage: tests/compare/run.sh [--bad]"
+        exit 2
+        ;;
+esac
+
+fail() {
+    echo "compare: FAIL $*"
+    exit 1
+}
+
+# check the tools and inputs
+for tool in git verilator perl python3 prlimit; do
+    command -v "$tool" > /dev/null || fail "$tool not found"
+done
+[[ -n "${PDK_ROOT:-}" ]] || fail "PDK_ROOT is not set"
+for model in "$SRAM"/RM_IHPSG13_1P_{core_behavioral_bm_bist,256x64_c2_bm_bist,512x64_c2_bm_bist,256x32_c2_bm_bist}.v "$GATE"; do
+    [[ -f "$model" ]] || fail "missing model $model"
+done
+git -C "$REPO" rev-parse --git-dir > /dev/null 2>&1 || fail "$REPO is not a git checkout"
+git -C "$REPO" cat-file -e "$RELEASE^{commit}" 2> /dev/null || fail "commit $RELEASE (release 1.0) is not in $REPO"
+[[ "$CYCLES" =~ ^[0-9]+$ ]] && [[ "$CYCLES" -ge 100000 ]] || fail "COMPARE_CYCLES must be a number of 100000 or more, not $CYCLES"
+[[ ${#SEEDS[@]} -gt 0 ]] || fail "no seeds in COMPARE_SEEDS"
+mkdir -p "$BUILD" || fail "cannot make $BUILD"
+
+# Take the release RTL from git and prefix its modules
+make_reference() {
+    local folder="$BUILD/ref/rtl"
+    local files
+    rm -rf "$folder"
+    mkdir -p "$folder"
+    mapfile -t files < <(git -C "$REPO" ls-tree --name-only "$RELEASE" rtl/ | grep '\.v$')
+    [[ ${#files[@]} -gt 0 ]] || fail "no RTL files in $RELEASE:rtl/"
+    for file in "${files[@]}"; do
+        git -C "$REPO" show "$RELEASE:$file" > "$folder/$(basename "$file")" || fail "git show $RELEASE:$file"
+    done
+    python3 "$HERE/prefix_modules.py" ref_ "$folder"/*.v || fail "prefixing the reference modules"
+    echo "compare: reference is $RELEASE:rtl/ (${#files[@]} files) in $folder"
+}
+
+# Build the bench for one RTL folder: build NAME RTL_FOLDER
+build() {
+    local name=$1
+    local rtl=$2
+    local folder="$BUILD/$name"
+    local start
+    local clash
+    [[ -f "$rtl/dhz.v" ]] || fail "$name: no dhz.v in $rtl"
+    clash=$(grep -h -o -E '^\s*module\s+ref_[A-Za-z0-9_]*' "$rtl"/*.v | head -n 1)
+    [[ -z "$clash" ]] || fail "$name: $rtl defines a module named like the reference: $clash"
+    mkdir -p "$folder"
+    echo "compare: $name: building $rtl against the reference in $folder"
+    start=$(date +%s.%N)
+    if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+            -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+            --x-initial unique --x-assign unique -j "$THREADS" --Mdir "$folder/obj" \
+            --top-module compare_tb -o compare_bench \
+            "$rtl"/*.v \
+            "$BUILD/ref/rtl"/*.v \
+            "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+            "$SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+            "$SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+            "$SRAM/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
+            "$GATE" \
+            "$HERE/compare_tb.sv" > "$folder/build.log" 2>&1; then
+        grep -m 5 '%Error' "$folder/build.log"
+        fail "$name: the bench does not build, see $folder/build.log"
+    fi
+    if grep -q '%Warning-MODDUP' "$folder/build.log"; then
+        grep -m 3 '%Warning-MODDUP' "$folder/build.log"
+        fail "$name: a module is defined twice, see $folder/build.log"
+    fi
+    printf 'compare: %s: built in %.0f s\n' "$name" "$(echo "$(date +%s.%N) - $start" | bc)"
+}
+
+# Run every seed of one build, THREADS at a time, and print one line each.
+# Sets passed and failed; each seed's first mismatch is in its log.
+run_seeds() {
+    local name=$1
+    local folder="$BUILD/$name"
+    local seed
+    local log
+    local code
+    local last
+    local start
+    local pids=()
+    start=$(date +%s.%N)
+    echo "compare: $name: ${#SEEDS[@]} seeds of $CYCLES cycles, $THREADS at a time"
+    for seed in "${SEEDS[@]}"; do
+        while [[ $(jobs -r -p | wc -l) -ge $THREADS ]]; do
+            wait -n
+        done
+        log="$folder/run.seed$seed.log"
+        (
+            prlimit --core=0 "$folder/obj/compare_bench" +verilator+seed+"$seed" \
+                +seed="$seed" +cycles="$CYCLES" > "$log" 2>&1
+            echo $? > "$log.code"
+        ) &
+        pids+=($!)
+    done
+    wait "${pids[@]}"
+    passed=0
+    failed=0
+    for seed in "${SEEDS[@]}"; do
+        log="$folder/run.seed$seed.log"
+        code=$(cat "$log.code" 2> /dev/null || echo none)
+        last=$(grep -v -E '^(- |$)' "$log" | tail -n 1)
+        if [[ "$code" == 0 ]] && [[ "$last" == "COMPARE PASS"* ]] \
+                && ! grep -q -E 'COMPARE FAIL|%Error|%Fatal' "$log"; then
+            passed=$((passed + 1))
+            echo "PASS  $name seed $seed: ${last#COMPARE PASS seed "$seed": }"
+        else
+            failed=$((failed + 1))
+            echo "FAIL  $name seed $seed: $(grep -m 1 -E 'COMPARE FAIL|%Error|%Fatal' "$log" || echo "exit code $code, last line: $last")"
+        fi
+    done
+    printf 'compare: %s: %d passed, %d failed in %.0f s\n' "$name" "$passed" "$failed" "$(echo "$(date +%s.%N) - $start" | bc)"
+}
+
+# Copy rtl/ of the checkout and apply one fault script: make_bad NAME SCRIPT FILE
+make_bad() {
+    local name=$1
+    local script=$2
+    local file=$3
+    local copy="$BUILD/bad/$name"
+    rm -rf "$copy"
+    mkdir -p "$copy"
+    cp "$REPO"/rtl/*.v "$copy/"
+    perl "$HERE/faults/$script" < "$REPO/rtl/$file" > "$copy/$file" || fail "bad $name: $script does not apply to rtl/$file"
+    if cmp -s "$REPO/rtl/$file" "$copy/$file"; then
+        fail "bad $name: $script leaves rtl/$file unchanged"
+    fi
+    echo "compare: bad $name: $copy/$file differs from rtl/$file in $(diff "$REPO/rtl/$file" "$copy/$file" | grep -c '^[<>]') lines"
+}
+
+make_reference
+total_start=$(date +%s)
+
+if [[ "$mode" == good ]]; then
+    build dut "$RTL"
+    run_seeds dut
+    [[ $failed -eq 0 ]] || fail "$failed of ${#SEEDS[@]} seeds differ from release 1.0 ($RTL)"
+    echo "compare: PASS $RTL behaves as release 1.0 in ${#SEEDS[@]} seeds of $CYCLES cycles ($(( $(date +%s) - total_start )) s)"
+    exit 0
+fi
+
+# each bad copy must differ from the release in at least one seed
+caught=0
+faults=(input_user:input_user.pl:dhz_input.v coef_predict:coef_predict.pl:dhz_coef.v)
+for fault in "${faults[@]}"; do
+    IFS=: read -r name script file <<< "$fault"
+    make_bad "$name" "$script" "$file"
+    build "bad_$name" "$BUILD/bad/$name"
+    run_seeds "bad_$name"
+    mismatches=$(grep -l 'COMPARE FAIL first mismatch' "$BUILD/bad_$name"/run.seed*.log 2> /dev/null | wc -l)
+    if [[ $mismatches -eq 0 ]]; then
+        echo "compare: bad $name: FAIL the compare finds no mismatch"
+    else
+        caught=$((caught + 1))
+        echo "compare: bad $name: caught in $mismatches of ${#SEEDS[@]} seeds, first: $(grep -h -m 1 'COMPARE FAIL first mismatch' "$BUILD/bad_$name"/run.seed*.log | head -n 1 | sed 's/^COMPARE FAIL //')"
+    fi
+done
+[[ $caught -eq ${#faults[@]} ]] || fail "$((${#faults[@]} - caught)) of ${#faults[@]} bad copies pass the compare"
+echo "compare: PASS every bad copy fails the compare ($(( $(date +%s) - total_start )) s)"
