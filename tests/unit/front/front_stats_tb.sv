@@ -197,6 +197,8 @@ module front_stats_tb;
         .rst_n        (rst_n),
         .scan_en      (1'b0),
         .stall        (stall),
+        .p0_valid     (p0_valid),
+        .p0_stat      (p0_stat),
         .p0_data_eval (p0_data_eval),
         .p0_parity    (p0_parity),
         .bank0_air    (bank0_air),
