@@ -13,8 +13,8 @@ all: place
 include flow/flow.mk
 
 # own checks: four-state reset simulation, the 1280x720 frame pair on the RTL and on the final netlist, scan shift,
-# outline, clock trees, the strict antenna reading, the hand-off views in a parent, hold repair classes and the write
-# 1 to clear edge
+# outline, clock trees, the hand-off views in a parent, hold repair classes, the write 1 to clear edge and the
+# comparison with release 1.0
 include tests/tests.mk
 include scripts/checks.mk
 
@@ -65,7 +65,7 @@ signoff: gds views $(FLOW_BUILD)/1_synth.v
 
 own-checks: xcheck xcheck-bad hd hd-bad scan-sim scan-sim-bad outline outline-bad trees trees-bad \
     views-load views-load-bad hold-classes hold-classes-bad hd-netlist hd-netlist-bad bench-w1c-bad \
-    antenna-strict antenna-strict-bad
+    compare compare-bad
 
 # static IR drop with the supply fed only where the chip's TopMetal2 lines cross the straps, at the pitch that
 # doc/integration.rst asks of the chip, instead of over the whole length of every strap

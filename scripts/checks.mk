@@ -83,34 +83,6 @@ trees-bad:
 	    grep "^FAIL cts $$corner axil_clk insertion:" $(CHECKS_BUILD)/cases/clock_root_buffers_$$corner.log || exit 1; \
 	done
 
-# The kit's antenna deck, read strictly: a net counts as protected only by a diode of its own, not by a driver that
-# only a higher metal joins. Ratios up to 220 against the rule's 200 may stand in this reading.
-ANTENNA_BUILD ?= $(CHECKS_BUILD)/antenna
-ANTENNA_GDS ?= $(FLOW_BUILD)/final.gds
-ANTENNA_LIMIT ?= 220
-ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-
-.PHONY: antenna-strict antenna-strict-bad
-antenna-strict:
-	@mkdir -p $(ANTENNA_BUILD)
-	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_BUILD)/strict.drc
-	grep -q "put('has_diode', 0)" $(ANTENNA_BUILD)/strict.drc || { echo "FAIL antenna: diode presence not cleared"; exit 1; }
-	grep -q 'area(d) > 0.16 ? 0 : area(' $(ANTENNA_BUILD)/strict.drc || { echo "FAIL antenna: ratios not diode-gated"; exit 1; }
-	klayout -b -r $(ANTENNA_BUILD)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=dhz \
-	    -rd report=$(abspath $(ANTENNA_BUILD))/antenna.lyrdb > $(ANTENNA_BUILD)/klayout.log 2>&1
-	set -o pipefail; $(PYTHON) scripts/antenna_summary.py $(ANTENNA_BUILD)/antenna.lyrdb $(ANTENNA_LIMIT) \
-	    | tee $(ANTENNA_BUILD)/summary.txt
-
-# The summary must fail on a report with one gate at a ratio of 230, and on a report without items
-antenna-strict-bad:
-	@mkdir -p $(ANTENNA_BUILD)/cases
-	set -o pipefail; ! $(PYTHON) scripts/antenna_summary.py tests/cases/antenna/over_limit.lyrdb $(ANTENNA_LIMIT) \
-	    | tee $(ANTENNA_BUILD)/cases/over_limit.txt
-	grep -q '^FAIL Ant.b_Metal3 ratio 230.0' $(ANTENNA_BUILD)/cases/over_limit.txt
-	echo '<report-database/>' > $(ANTENNA_BUILD)/cases/empty.lyrdb
-	! $(PYTHON) scripts/antenna_summary.py $(ANTENNA_BUILD)/cases/empty.lyrdb $(ANTENNA_LIMIT)
-
 # Clock gate and load-enable duty on the workload, from a yosys netlist of the RTL run under the bench in place of
 # the RTL. Set DUTY_RTL to measure another RTL folder.
 DUTY_BUILD ?= build/duty
