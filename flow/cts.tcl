@@ -41,9 +41,11 @@ proc location_groups {items span} {
 # Clone each clock gate until every copy drives at most 8 registers of its own through one buffer, both placed at
 # the registers' center. All registers then sit at the same depth below the gates, which the builder balances as one
 # set of sinks, instead of behind subtrees of 1 to 5 levels that it can only pad against each other. The buffer keeps
-# the gate's delay independent of its load and the clock edge at the registers sharp.
+# the gate's delay independent of its load and the clock edge at the registers sharp. A group of at most
+# GATE_DIRECT_LOADS registers within GATE_DIRECT_SPAN can go without the buffer.
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set clones 0
+set leaves 0
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
 foreach gate [$block getInsts] {
     set master [$gate getMaster]
@@ -77,23 +79,32 @@ foreach gate [$block getInsts] {
             incr clones
         }
 
-        # Put the leaf buffer between the copy and its registers
-        set buffer [odb::dbInst_create $block $leaf_master "[$copy getName]_leaf"]
-        set leaf [odb::dbNet_create $block "[$copy getName]_gclk"]
-        $leaf setSigType CLOCK
-        [$copy findITerm GCLK] disconnect
-        [$copy findITerm GCLK] connect $leaf
-        [$buffer findITerm A] connect $leaf
-        [$buffer findITerm X] connect $sinks
-        set x [expr {int([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / [llength $group])}]
-        set y [expr {int([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 2 }]] / [llength $group])}]
-        foreach inst [list $copy $buffer] {
+        # Put the leaf buffer between the copy and its registers, unless the group is small enough for the gate
+        set xs [lmap entry $group { lindex $entry 1 }]
+        set ys [lmap entry $group { lindex $entry 2 }]
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] -
+            [tcl::mathfunc::min {*}$ys]}]
+        set placed [list $copy]
+        if {[llength $group] > $::env(GATE_DIRECT_LOADS) || $span > $::env(GATE_DIRECT_SPAN) * $units} {
+            set buffer [odb::dbInst_create $block $leaf_master "[$copy getName]_leaf"]
+            set leaf [odb::dbNet_create $block "[$copy getName]_gclk"]
+            $leaf setSigType CLOCK
+            [$copy findITerm GCLK] disconnect
+            [$copy findITerm GCLK] connect $leaf
+            [$buffer findITerm A] connect $leaf
+            [$buffer findITerm X] connect $sinks
+            lappend placed $buffer
+            incr leaves
+        }
+        set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $group])}]
+        set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $group])}]
+        foreach inst $placed {
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
         }
     }
 }
-puts "Clock gate clones: $clones"
+puts "Clock gate clones: $clones, leaf buffers: $leaves"
 global_connect
 detailed_placement
 
@@ -216,10 +227,12 @@ detailed_placement
 # Time with the built trees, and measure each tree's mean insertion delay at the slow corner
 set_propagated_clock [all_clocks]
 
-# Delay the early gates and macros against the latest, because the gates' loads and the tree's leaves differ
+# Delay the early gates against the latest, because the gates' loads and the tree's leaves differ. The macros are
+# left out, so that they keep the early clock of the gates' level, which covers part of their input hold.
 source flow/balance_gates.tcl
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]} }]
 foreach clock {clk axil_clk} {
-    balance_gates $clock $::env(GATE_BALANCE_TOLERANCE) 6 ${clock}_gate_balance
+    balance_gates $clock $::env(GATE_BALANCE_TOLERANCE) $::env(GATE_BALANCE_PASSES) ${clock}_gate_balance $macros
 }
 
 proc tree_latency {clock} {
