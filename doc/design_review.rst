@@ -144,11 +144,89 @@ DR-25 medium   The mutants of ``--seed 2`` survive the      Bench cases ``extrem
                with both tags, or word 256 of the odd
                coefficient memory.
 DR-26 low      The strict reading of the antenna deck       None: both ratios are under the 220 that     ``make antenna-strict`` (an own check
-               (diodes of the net's own only) finds two     may stand, and the kit's own deck passes.    since run 15), bad input at 230.
+               (diodes of the net's own only) finds two     may stand, and the kit's own deck passes.    from run 15 until RL-3), bad input at 230.
                nets at 202.3 and 206.3 against 200.
 DR-27 low      An IR drop fed over every strap says         doc/integration.rst asks for TopMetal2       ``make ir-tm2``, run 14: 2.20 mV on VSS.
                nothing of the chip's grid pitch.            lines at most 151.2 um apart.
 DR-28 low      The stage stamps don't hold the thread       The flow keeps the count in                  Seen to stop a folder stamped 8 that was
                count, so a folder built at another count    ``build/flow/threads`` and stops on another  called with 4.
                is taken as up to date.                      one.
+===== ======== ============================================ ============================================ ===========================================
+
+Findings on the power recovery plan
+-----------------------------------
+
+These came from a reading of the release 1.1 power recovery plan against the
+requirements and the release records. Nothing was run for the review, and its
+power figures are estimates from the records and the kit's Liberty files.
+
+===== ======== ============================================ ============================================ ===========================================
+ID    Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ ===========================================
+PR-1  high     After reset and before any pixel, the        The ``tuser`` and ``tlast`` bits stay on     ``make xcheck`` (four-state reset). ``make
+               ``tuser`` and ``tlast`` bits of the pixel    ``u_cg_pixel`` with the valid flags. Only    compare`` compares ``m_axis_tuser`` and
+               chain (``p0_user`` to ``o_user``,            ``m_axis_tdata`` while ``m_axis_tvalid`` is  ``m_axis_tlast`` in every cycle, and its
+               ``p0_last`` to ``o_last``) carry their reset low is left free.                            ``input_user`` copy in ``make compare-bad``
+               value to ``m_axis_tuser`` and                                                             fails. The locked bench on the RTL and on
+               ``m_axis_tlast`` only because ``u_cg_pixel``                                              the final netlist.
+               runs in blanking. Gated by valid, they stay
+               unknown and the four-state reset check
+               fails.
+PR-2  high     ``FRAME_COUNT`` (16 bits) and ``HOLD_COUNT`` A group with a synchronous reset opens on    The ``u_status`` gates open on load or
+               (32 bits) reset synchronously. Behind a gate its load term or its reset, as               reset. In a one-off trial, ``make compare``
+               of their load terms alone (``ev_sof``,       ``u_cg_settings`` does. ``u_cg_frame`` and   caught a ``FRAME_COUNT`` gate without the
+               ``in_hold``) they miss a reset of ``rst_n``  ``u_cg_hold`` in ``u_status`` open on        reset term on 4 of 4 seeds. That copy was
+               alone, since both terms stay low while the   ``~rst_sync_n`` as well.                     not kept among the bad copies. ``make
+               core reset is held. After two frames and a                                                xcheck`` reads the registers after reset,
+               core reset ``FRAME_COUNT`` still reads 2,                                                 and the locked bench runs each reset alone
+               and at power-up the counters read unknown.                                                (``test=resets``).
+PR-3  medium   An early macro clock that meets setup at the The offset is sized from the release tree's  ``make trees`` checks the macros' early
+               macro inputs (about 0.8 ns at the slow       slack at both corners, some hold padding is  clock against its limits. ``make
+               corner, with ``A_MEN`` from the stall the    expected to stay, and the balancing step     hold-classes`` sorts the remaining hold
+               tightest) is only about 0.3 ns at the fast   leaves the macro pins out.                   cells.
+               corner, against 0.36 to 0.41 ns of ``A_DIN``
+               hold plus 0.05 ns uncertainty. Run 7, with
+               the macros about 0.5 ns early, still needed
+               291 SRAM-input hold cells. The gate
+               balancing step would also delay the macro
+               pins back.
+PR-4  medium   The 37.5 mW target needs 9.4 mW less than    The release layout's power report was read   The measurement table in runs/ and
+               release 1.0. About half of the roughly 2,000 by cell class. 16.9 mW sit in the gate       ``signoff`` power on the final layout.
+               flops on the pixel gates must still move in  clones, their leaf buffers and the balancing
+               blanking, and gating by valid was estimated  chains in front of them, so the plan adds
+               at about 4.4 mW, with less from the load     the redesign of that structure. 37.5 mW
+               groups. The records suggested 40 to 42 mW.   stays the target of both changes together.
+PR-5  medium   In ``u_coef``, ``after_y`` to                Every register that must change without a    ``make compare``. A copy that gates the
+               ``predict_base_odd`` settle over three edges valid pixel keeps its enable, and the plan   prediction registers by ``p0_valid`` passes
+               after a line start, counted by               names these module by module. The prediction the locked bench (12 of 12) and the
+               ``predict_wait`` whether or not a pixel is   registers stay on ``u_cg_pixel``.            recovery unit bench, but fails the
+               valid. Gated by ``p0_valid``, on a 32-wide                                                comparison on 8 of 8 seeds (the
+               frame with ``s_axis_tvalid`` low for three                                                ``coef_predict`` copy of ``make
+               cycles after the first pixel of a line,                                                   compare-bad``). The locked bench alone does
+               ``predict_done`` rises on a stale                                                         not cover this finding.
+               ``predict_odd_weight`` and ``predict_base_``
+               pair, and the next line's first coefficients
+               are fetched with the wrong weight.
+===== ======== ============================================ ============================================ ===========================================
+
+Findings on release 1.0
+-----------------------
+
+These came from the records, scripts, layout picture and worst paths of
+release 1.0, and from one ``make signoff`` in a clean checkout.
+
+===== ======== ============================================ ============================================ ===========================================
+ID    Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ ===========================================
+RL-1  low      The README and the release note name a tag   Each release is named by its commit (release Releases are named by commit. No check
+               ``v1.0``, but a clean clone of the           1.0 is ``cb8332e``). No tags are used.       reads the names.
+               repository holds no tags.
+RL-2  medium   The pixel stages' gates open on ``~stall``   Release 1.1 gating (plan.rst, Clock gating   Release 1.1 gating, measured by ``make
+               alone, so the pixel path is clocked through  for power).                                  duty`` on the workload and checked against
+               blanking, 52% of the sustained workload, and                                              release 1.0 by ``make compare``. Its power
+               the clock network is 21.67 of 46.91 mW.                                                   is covered with PR-4.
+RL-3  low      ``make antenna-strict`` re-ran the kit's     The strict reading is taken out of the own   The sign-off command's antenna group. Run
+               antenna deck with changes of its own as an   checks. Antennas are judged by the sign-off  15's strict reading stays in
+               own check beside the sign-off command's      command, and an antenna risk is fixed in the runs/08-after-release.rst as history.
+               antenna group, which it second-guessed.      layout.
 ===== ======== ============================================ ============================================ ===========================================

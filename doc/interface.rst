@@ -62,6 +62,13 @@ receiver keeps ready low, the block buffers at most two pixels and stops the
 input until the buffer drains. ``m_axis_tvalid`` is low while the core is in
 reset.
 
+``m_axis_tdata`` is defined only while ``m_axis_tvalid`` is high. From release
+1.1 it can hold other values than in release 1.0 while ``m_axis_tvalid`` is
+low, and it is unknown from the first reset until the first pixel leaves.
+``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``, ``s_axis_tready``,
+every register read and the raw outputs are as in release 1.0 in every cycle
+after reset.
+
 Pass-through
 ~~~~~~~~~~~~
 

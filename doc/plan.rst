@@ -579,6 +579,378 @@ The 300 ps is under 4% of the core period. ``make trees`` measures all three
 on the clock tree database and on the final one with its extracted
 parasitics.
 
+Clock gating for power
+----------------------
+
+From release 1.1 the wide register groups are clocked only in the cycles in
+which they can load. In release 1.0 the pixel stages' gates ``u_cg_pixel`` opened on
+``~stall`` alone, so the pixel path was clocked through every blanking cycle,
+and many wide register groups loaded through an enable multiplexer under a
+clock that ran in almost every cycle. These registers now sit behind gates of
+their own enables. Every register is still clocked through exactly one gate.
+
+Pixel data by valid
+~~~~~~~~~~~~~~~~~~~
+
+The pixel data registers of each stage are clocked by a gate that opens on
+``~stall`` and the valid of the pixel entering that stage. For the input
+register that is the accepting handshake, and for every later stage it is the
+valid register of the stage before. In a cycle without a pixel the data
+registers keep the last pixel. The valid flags stay on ``u_cg_pixel``, and so
+does every register that must change, or must show its reset value, while no
+pixel is valid.
+
+Load groups
+~~~~~~~~~~~
+
+A register group of 8 bits or more that loads through an enable multiplexer,
+under a clock that runs in most cycles, is clocked by a gate of its own load
+term. Narrower groups keep the multiplexer on their present gate. Where the
+exact load term would be long, the enable may be a superset of the loads, and
+the multiplexer then stays.
+
+A group with a synchronous reset opens on its load term or its reset, as
+``u_cg_settings`` does, because a reset of one domain alone leaves the load
+term low and would otherwise not clear the group. The counters behind
+``FRAME_COUNT`` and ``HOLD_COUNT`` are such groups. The gates of the
+``u_shadow`` banks, the ``u_input`` geometry and ``solver_max`` also open in
+reset, although these groups are reset asynchronously. A reset that is held from
+time zero gives no falling edge in simulation, so only a clock edge in reset
+clears them there.
+
+Activity
+~~~~~~~~
+
+``u_trans_unit`` and the solver work on a block for a few hundred cycles and
+then wait for the next. Their gates opened on ``~stall`` and were clocked in
+every cycle of the workload, because the receiver holds ``m_axis_tready``
+high. Each of their register groups now opens on ``~stall`` and the term that
+says the group has work: a busy flag, a step of the block sequence, a state,
+or the valid of the stage before in the solver's multiplier and core
+pipeline. In ``u_trans_unit``, ``run`` is ``~stall_mid``.
+
+Enable timing and scan
+~~~~~~~~~~~~~~~~~~~~~~
+
+A gate's enable must meet setup at the gate's own clock pin, which sees the
+clock earlier than the registers that it drives. Every enable is therefore
+built from registers (the region's stall copy and a valid, step or state
+register) through a few gates. The pixel stage enables are one AND gate behind
+registers. The deepest are ``issue_next`` in the solver core, about five gate
+levels, and ``wait_from_push`` in ``u_rowacc``, five to six.
+
+The enables below take input ports, because no register holds the transfer
+decision. They are the exceptions to the rule above, and their paths are
+budgeted as follows:
+
+=============================== ============================================ ======================
+Gate                            Enable path                                  Time left (estimated)
+=============================== ============================================ ======================
+``u_input.u_cg_data``           ``s_axis_tvalid`` through one AND gate       about 4.3 ns after the
+                                                                             3.3 ns input delay
+``u_input.u_cg_geometry``       ``s_axis_tvalid``, ``s_axis_tuser`` and      not estimated
+                                ``s_axis_tlast`` through two gates
+``u_shadow`` bank gates         ``sof_accept`` and ``sof_parity``, decoded   about 4.5 ns
+                                from the input ports in about three gates
+=============================== ============================================ ======================
+
+Every new gate is a ``dhz_clock_gate`` with ``scan_en`` on its test enable,
+so every flip-flop shifts in scan mode and the chains keep their lengths.
+
+Output data in invalid cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From this release on, ``m_axis_tdata`` while ``m_axis_tvalid`` is low is not
+part of the function. The data registers keep the last pixel in cycles
+without one, and ``u_coef`` reads ``p0_x``, ``p0_y`` and ``p0_data_rec`` in
+such cycles only into data that leave with ``m_axis_tvalid`` low. The
+``u_recover`` stage registers are not reset, so ``m_axis_tdata`` is unknown
+from reset to the first pixel. ``m_axis_tvalid``, ``m_axis_tuser``,
+``m_axis_tlast``, ``s_axis_tready``, every register read and the raw outputs
+are as in release 1.0 in every cycle after reset. Some registers inside the
+solver that nothing reads at the time (``divide_index`` at the reciprocal
+start, ``block_n`` and ``block_t`` at a window start) also hold other values
+than in release 1.0.
+
+Register groups by module
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables below give, module by module, the registers that moved to a gate
+of their own and those that stay on their present gate. Duty is the share of
+``clk`` cycles in which the gate opens, from ``make duty`` on the bench
+workload (two 128x96 frames, 52,279 cycles, 47.0% of which accept a pixel).
+A pixel stage gate opens with every accepted pixel, so its duty is 0.4701.
+Modules that are not listed (``u_passthru``, ``u_regfile``) are unchanged.
+The pass-through stages have no multiplexer, and the register file's settings
+and read data already had gates of their own.
+
+``u_input``
+
+========================= ================================== ==== =========================================== ======
+Gate                      Registers                          Bits Enable                                      Duty
+========================= ================================== ==== =========================================== ======
+``u_cg_data``             ``p0_data_prod``,                  93   ``~stall & s_axis_tvalid & s_axis_tready``  0.4701
+                          ``p0_data_eval``, ``p0_data_rec``
+                          (24 each), ``p0_x`` (11), ``p0_y``
+                          (10)
+``u_cg_geometry``         ``parity``, ``width_m2``,          36   ``(~stall & s_axis_tvalid &                 0.0039
+                          ``height_m2``, ``y_next``,              s_axis_tready & (s_axis_tuser |
+                          ``y_at_last``, ``row_last``,            s_axis_tlast)) | ~rst_n``
+                          ``row_slot``
+========================= ================================== ==== =========================================== ======
+
+==================== ==========================================================================
+Kept for             Registers on ``u_cg_pixel``
+==================== ==========================================================================
+flow                 ``p0_valid``, ``p0_stat``, ``p0_pass`` and ``fr_flush``, the valid and
+                     flow flags
+``tuser``, ``tlast`` ``p0_user`` and ``p0_last``, which carry their reset value to
+                     ``m_axis_tuser`` and ``m_axis_tlast`` before the first pixel (design
+                     review PR-1)
+reset values         ``p0_parity`` and ``p0_first``, which ``u_coef`` reads before the first
+                     pixel
+end of frame         ``frame_open``, ``frame_first``, ``first_pending`` and ``dropping``
+counter              ``x_next`` and ``x_at_last``, which load with every pixel and are read
+                     in every cycle by the hold logic
+==================== ==========================================================================
+
+``s_axis_tready``, ``in_hold``, ``restart_pending`` and the ``ev_`` flops stay
+on ``u_cg_free``, outside the stall.
+
+``u_moments`` and ``u_candidates``
+
+============================ ================================== ==== ================================= ======
+Gate                         Registers                          Bits Enable                            Duty
+============================ ================================== ==== ================================= ======
+``u_moments.u_cg_stage1``    ``stage1_x``, ``stage1_y``,        47   ``~stall & p0_valid & p0_stat``   0.4701
+                             ``stage1_parity``,
+                             ``stage1_first``, ``stage1_red``,
+                             ``stage1_green``, ``stage1_blue``
+``u_moments.u_cg_stage2``    ``mo_x``, ``mo_y``, ``mo_parity``, 143  ``~stall & stage1_valid``         0.4701
+                             ``mo_first``, ``mo_color`` (24),
+                             ``mo_products`` (96)
+``u_candidates.u_cg_stage1`` ``distance``, ``room``             48   ``~stall & p0_valid & p0_stat``   0.4701
+============================ ================================== ==== ================================= ======
+
+Only ``u_rowacc`` reads the ``mo_`` data, and only with ``mo_valid``.
+``u_candidates`` takes ``p0_valid`` and ``p0_stat`` as two new ports for its
+gate. ``stage1_valid``, ``mo_valid``, ``stage1_last`` and ``mo_last`` stay on
+``u_cg_pixel`` with the other valid flags and ``tlast`` bits. ``ca_clip`` (one
+bit a candidate) is read only with ``mo_valid`` but stays, because gating it
+would need another valid register.
+
+``u_rowacc``
+
+========================= ================================== ==== =========================================== ======
+Gate                      Registers                          Bits Enable                                      Duty
+========================= ================================== ==== =========================================== ======
+``u_cg_segment``          ``acc``                            189  ``~stall & accumulate & ~segment_end``      0.455
+``u_cg_work``             ``work_data`` (``blk_sums``,       290  ``~stall & (word_done | (emit &             0.0735
+                          ``blk_clips``, 256), ``work_bx``        wait_valid) | push)``
+                          to ``work_frame_end`` (34)
+``u_cg_wait``             the ``wait_`` registers            217  ``~stall & wait_from_push``                 0.0000
+========================= ================================== ==== =========================================== ======
+
+The ``u_cg_work`` enable is a superset of the loads, so the multiplexer
+stays. Synthesis sees the zero fill of 67 ``work_data`` bits as a synchronous
+reset. These bits are loaded by the same terms, and no domain reset clears
+``work_data``. ``u_cg_wait`` opens on the exact load. The workload never uses
+the waiting slot, but the unit and comparison benches do.
+
+==================== ==========================================================================
+Kept for             Registers on ``u_cg_pixel`` (77 flops)
+==================== ==========================================================================
+flow                 ``work_valid``, ``wait_valid`` and ``flush_delayed``, the valid and
+                     flush flags
+counters             ``read_index``, ``write_index``, ``read_last``, ``read_full``,
+                     ``carry`` and ``emit``, the state of the read-modify-write engine
+read-modify-write    ``read_data`` (64), the register of the ``u_cur`` read-modify-write,
+                     clocked in every cycle without a stall
+==================== ==========================================================================
+
+``u_coef``
+
+========================= ================================== ==== =========================================== ======
+Gate                      Registers                          Bits Enable                                      Duty
+========================= ================================== ==== =========================================== ======
+``u_cg_current``          ``c1_data``, ``c1_parity``,        134  ``~stall & consume`` (``consume`` is        0.4701
+                          ``c1_identity``, ``c1_upper``,          ``p0_valid``)
+                          ``c1_weight_low``
+``u_cg_stage2``           ``c2_data``, ``c2_parity``,        113  ``~stall & c1_valid``                       0.4701
+                          ``c2_gain_r``, ``c2_gain_g``,
+                          ``c2_gain_b``, ``c2_offset``
+``u_cg_entry``            ``c1_cv``, ``c1_dv``               172  ``~stall & (line_start | column_step)``     0.0147
+``u_cg_rows``             ``row_written``, ``row_tag``       46   ``(cf_coef_ack & sv_coef_row_end) |         0.0001
+                          (23 each)                               (~stall & fr_flush)``
+========================= ================================== ==== =========================================== ======
+
+``u_cg_current`` is the gate of release 1.0 and now carries the cycle-1 pixel
+data, while ``c1_cv`` and ``c1_dv`` moved from it to ``u_cg_entry``.
+``row_written`` has an asynchronous reset and a synchronous clear by
+``fr_flush``, so ``u_cg_rows`` opens on the load or the flush.
+
+==================== ==========================================================================
+Kept for             Registers on ``u_cg_pixel``
+==================== ==========================================================================
+flow                 ``c1_valid`` and ``c2_valid``
+``tuser``, ``tlast`` ``c1_user``, ``c2_user``, ``c1_last`` and ``c2_last`` (design review
+                     PR-1)
+line prediction      ``after_y`` to ``predict_base_odd`` (62 bits), ``predict_wait`` and
+                     ``line_pass``, which settle over three edges after a line start,
+                     counted by ``predict_wait`` whether or not a pixel is valid (design
+                     review PR-5)
+fetch pipeline       the ``issue_``, ``fetch_`` and ``read_`` control, ``read_even``,
+                     ``read_odd``, ``blend_base``, ``blend_step``, ``blend_odd_weight``, the
+                     ``vertical_`` registers and ``vertical_cv`` (344 bits), which move
+                     without a pixel
+end of line          ``line_ready``, ``line_todo``, ``line_phase``, ``next_todo``,
+                     ``next_full``, ``next_index`` and ``busy``, the fetch state
+==================== ==========================================================================
+
+``u_recover``
+
+Each of the eight gates opens on ``~stall`` and the valid of the register
+stage before it.
+
+========================= ================================================= ==== ===================== ======
+Gate                      Registers                                         Bits Enable                Duty
+========================= ================================================= ==== ===================== ======
+``u_cg_stage3``           ``c3_parity``, ``c3_high``, ``c3_low``,           206  ``~stall & c2_valid`` 0.4701
+                          ``c3_offset``, ``c3_diff``
+``u_cg_stage4``           ``c4_parity``, ``c4_half_up``, ``c4_tie``,        77   ``~stall & c3_valid`` 0.4701
+                          ``c4_floor``, ``c4_floor_zeros``,
+                          ``c4_floor_mantissa``, ``c4_diff``
+``u_cg_stage5``           ``c5_parity``, ``c5_shift``, ``c5_fraction``,     66   ``~stall & c4_valid`` 0.4701
+                          ``c5_y0``, ``c5_table_error``, ``c5_diff``
+``u_cg_stage6``           ``c6_parity``, ``c6_shift``, ``c6_y0``,           74   ``~stall & c5_valid`` 0.4701
+                          ``c6_error``, ``c6_diff``
+``u_cg_stage7``           ``c7_parity``, ``c7_shift``, ``c7_sum``,          114  ``~stall & c6_valid`` 0.4701
+                          ``c7_carry``, ``c7_diff``
+``u_cg_stage8``           ``c8_parity``, ``c8_shift``, ``c8_y1``,           83   ``~stall & c7_valid`` 0.4701
+                          ``c8_diff``
+``u_cg_stage9``           ``c9_parity``, ``c9_tie_mask``,                   108  ``~stall & c8_valid`` 0.4701
+                          ``c9_round_bit``, ``c9_scaled``, ``c9_shift``
+``u_cg_stage10``          ``o_data``                                        24   ``~stall & c9_valid`` 0.4701
+========================= ================================================= ==== ===================== ======
+
+The valid flags ``c3_valid`` to ``o_valid`` (8) and the ``tuser`` and
+``tlast`` chains ``c3_user`` to ``o_user`` and ``c3_last`` to ``o_last`` (16)
+stay on ``u_cg_pixel``. ``o_data`` while ``o_valid`` is low reaches only
+``m_axis_tdata`` with ``m_axis_tvalid`` low.
+
+``u_status``, ``u_shadow`` and ``u_outbuf``
+
+========================= ================================== ==== =========================================== ======
+Gate                      Registers                          Bits Enable                                      Duty
+========================= ================================== ==== =========================================== ======
+``u_status.u_cg_frame``   ``frame_counter``,                 17   ``ev_sof | ~rst_sync_n``                    0.0002
+                          ``coef_valid_flag``
+``u_status.u_cg_hold``    ``hold_counter``                   32   ``in_hold | ~rst_sync_n``                   0.0002
+``u_shadow.u_cg_bank0``   bank 0                             81   ``(sof_accept & ~sof_parity) | ~rst_n``     0.0002
+``u_shadow.u_cg_bank1``   bank 1                             81   ``(sof_accept & sof_parity) | ~rst_n``      0.0002
+``u_outbuf.u_cg_tail``    ``tail_pixel``                     26   ``push`` (``o_valid & ~stall_east_q``)      0.4701
+========================= ================================== ==== =========================================== ======
+
+``HOLD_COUNT`` saturates through the carry-in of its adder, which keeps the
+32-bit compare out of the enable. The common bank gate ``u_cg_bank`` of
+release 1.0 is removed. The clear, restart and sticky flops of ``u_status``
+(1 to 4 bits each) keep their multiplexers. ``head_pixel`` in ``u_outbuf``
+stays on ``u_cg_port``, because it loads in every cycle, and a split load
+would put the ``m_axis_tready`` port into the enable.
+
+``u_trans_unit``
+
+========================= ================================== ==== =========================================== ======
+Gate                      Registers                          Bits Enable                                      Duty
+========================= ================================== ==== =========================================== ======
+``u_cg_main``             control state (see below)          26   ``run & (blk_valid | fr_flush |             0.0130
+                                                                  queue_active | candidate_busy |
+                                                                  final_busy | tr_row_done)``
+``u_cg_front``            ``luma_sum``, ``square_sum``,      230  ``run & queue_active``                      0.0073
+                          ``cross_sum``, ``multiplier_a``,
+                          ``multiplier_b``, ``product``,
+                          ``n_square``, ``n_square_triple``,
+                          ``n_triple``, ``scale_remainder``,
+                          ``scale_quotient``, ``scale_up``
+``u_cg_spread``           ``spread``                         40   ``run`` and ``front_step`` 2 to 14          0.0060
+``u_cg_take``             ``candidate_scale``,               66   ``run & front_last``                        0.0005
+                          ``candidate_variance``,
+                          ``candidate_info``,
+                          ``candidate_loss``
+``u_cg_candidate``        ``candidate_clips``, ``weight``,   212  ``run & (front_last | candidate_busy)``     0.0037
+                          ``clip_scaled_low``,
+                          ``clip_scaled_high``,
+                          ``clip_normalized``,
+                          ``contrast_low``,
+                          ``contrast_high``, ``penalty``,
+                          ``contrast``
+``u_cg_best``             ``best_negative``, ``best_index``  39   ``run & candidate_busy``                    0.0032
+``u_cg_final``            ``final_info``                     15   ``run & candidate_last``                    0.0005
+``u_cg_blend``            ``trans_value``                    8    ``run & final_busy & (final_step == 2)``    0.0005
+========================= ================================== ==== =========================================== ======
+
+``u_cg_main`` was a stall gate for 636 flops and now keeps the unit's control
+state: ``queue_count``, ``front_step``, ``candidate_busy``,
+``candidate_step``, ``final_busy``, ``final_step``, ``tr_row_done`` and the
+narrow groups ``final_index``, ``tr_row_by``, ``tr_row_parity`` and
+``tr_row_frame_end``. ``tr_row_done`` has its own term in the enable so that
+the pulse can fall. ``scale_remainder`` and ``scale_quotient`` load zero in
+step 0 of every block and are read only in steps 14 and 15.
+``candidate_clips`` keeps its shift multiplexer.
+
+``u_solver``
+
+Every enable below also contains ``~stall``, and ``u_cg_maximum`` opens in
+reset as well.
+
+==================================== ================================== ==== ================================== ======
+Gate                                 Registers                          Bits Enable                             Duty
+==================================== ================================== ==== ================================== ======
+``u_cg_queue``                       ``queue``                          24   ``tr_row_done | sv_coef_req``      0.0004
+``u_cg_maximum``                     ``solver_max``                     16   ``sv_coef_req``                    0.0005
+``u_cg_job``                         ``job_last_row``,                  46   ``state == IDLE`` and              0.0001
+                                     ``job_edge_width``,                     ``queue_count != 0``
+                                     ``job_edge_height``,
+                                     ``job_corner``, ``job_eps``,
+                                     ``job_slot``
+``u_core.u_cg_program``              ``micro``                          25   ``state`` is DRAIN or RUN          0.0705
+``u_core.u_cg_issue``                ``issue_tag``                      14   ``issue_next``                     0.0558
+``u_core.u_cg_part``                 ``part_tag``                       14   ``issue_valid``                    0.0558
+``u_core.u_cg_product``              ``product_tag``                    11   ``part_valid``                     0.0558
+``u_core.u_cg_result``               ``result_dest``,                   9    ``product_valid``                  0.0557
+                                     ``result_index``, ``result_pass``
+``u_core.u_cg_divide``               ``divide_for_gain``,               4    ``divide_start``                   0.0012
+                                     ``divide_negative``,
+                                     ``divide_index``
+``u_core.u_mult.u_cg_operand``       ``a_held``, ``b_held``             37   ``issue_next``                     0.0558
+``u_core.u_mult.u_cg_part``          ``part_low``, ``part_high``        56   ``issue_valid``                    0.0558
+``u_core.u_mult.u_cg_term``          ``term``, ``term_carry``           57   ``part_valid``                     0.0558
+``u_window.u_cg_field``              ``field_0`` to ``field_2``         90   ``word_valid | eps_add``           0.0077
+``u_window.u_cg_read``               ``pending_tag``, ``pending_last``  7    ``start | hist_read``              0.0077
+``u_window.u_cg_hist_capture``       ``word_tag``, ``word_last_block``  7    ``hist_pending``                   0.0073
+==================================== ================================== ==== ================================== ======
+
+``u_cg_read`` and ``u_cg_hist_capture`` are gates of release 1.0 that the
+tags joined. All flops of ``u_mult`` moved, and its common gate ``u_cg_mult``
+is removed. ``u_cg_queue`` and ``u_cg_maximum`` load on
+``cf_coef_ack``, which ``u_coef`` forms as ``sv_coef_req & ~read_now &
+~stall``, so every such load falls in a cycle in which their gate is open. The common gates keep fewer flops: ``u_core.u_cg_core`` 17 of 94,
+``u_window.u_cg_window`` 14 of 118 and ``u_cg_geometry`` 6 of 52.
+
+==================== ==========================================================================
+Kept for             Registers on their present gate
+==================== ==========================================================================
+flow                 ``u_core`` ``state``, ``step`` and ``pass`` (10) and its valid flags
+                     (7), the ``u_window`` valid and control flags (10), and ``u_divider``
+                     ``busy``, ``done``, ``count`` and ``first_step`` (8)
+counters             ``u_window`` ``op_count`` and ``words_done`` (4), and ``block_cycles``
+                     (16), which loads in every cycle
+job queue            ``queue_count``, ``slot_used``, ``state``, ``block_x``,
+                     ``window_start`` and ``sv_coef_req`` (16)
+idle output          ``job_last_column`` (6) on ``u_cg_geometry``, because it drives
+                     ``sv_coef_row_end`` in every idle cycle
+==================== ==========================================================================
+
 Scan
 ----
 
@@ -879,3 +1251,24 @@ Icarus (``make xcheck``), a scan shift simulation through every chain of the
 final netlist (``make scan-sim``), the outline (``make outline``) and the clock
 trees (``make trees``). Each has a ``-bad`` target that runs it on a broken
 input and passes only when the check fails.
+
+``make compare`` simulates the RTL in lockstep with the RTL of release 1.0
+(commit ``cb8332e``) in one Verilator model. Both copies get the same inputs
+in every cycle, and every output port is compared in every cycle from the
+first reset on. Only ``m_axis_tdata`` while ``m_axis_tvalid`` is low is
+masked. The stimulus mixes pixel traffic with protocol errors, output
+backpressure, register accesses and resets of either domain, and all eight
+seeds of 3,000,000 cycles must pass. ``make compare-bad`` builds two faulty
+copies, one with ``p0_user`` behind a gate that opens only on an accepted
+pixel and one with the ``u_coef`` line prediction behind a gate of
+``p0_valid``, and passes only if the comparison fails on each. Both copies of
+the comparison start from zeros, so a register that is never reset is left to
+``make xcheck``. tests/compare/README.rst describes the stimulus and its
+limits.
+
+``make duty`` runs the bench's ``workload`` case on a yosys netlist of the RTL
+and reports, for every clock gate, the share of ``clk`` cycles in which it
+opens, and for every enable group of 8 bits or more the share in which it
+loads. ``make duty-bad`` checks that a group list naming a register that is
+not in the netlist, and a run log without the bench's pass line, are
+rejected.

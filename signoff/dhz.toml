@@ -63,3 +63,13 @@ scheme = "other"
 from = ["rst_n", "axil_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that scan controls the resets directly"
+
+# release 1.1: power on the sustained workload at the typical corner at least 20% under release 1.0's 46.91 mW,
+# on the same outline and no more cell area than release 1.0
+[[goal]]
+figure = "power_mw"
+max = 37.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1080510
