@@ -52,11 +52,13 @@ early: $(FLOW_BUILD)/placed.odb
 ci: model-test signoff-quick signoff-coverage signoff-mutants place early check-floorplan check-floorplan-bad
 
 # the whole sign-off: every stage to GDS and the views, then the command with every group and, beside it, the own
-# checks, which only read the flow's databases; the command's log is printed when both have ended
+# checks, which only read the flow's databases; the command's log is printed when both have ended. A release run
+# gives SIGNOFF_FLAGS=--record, which writes its figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: gds views $(FLOW_BUILD)/1_synth.v
 	@mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/dhz.toml -j $(FLOW_THREADS) --out build/signoff/full > build/signoff/full.log 2>&1 & \
+	signoff run signoff/dhz.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff/full.log 2>&1 & \
 	signoff_pid=$$!; \
 	$(MAKE) -k own-checks || status=1; \
 	wait $$signoff_pid || status=$$?; \

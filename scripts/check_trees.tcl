@@ -28,6 +28,11 @@ set skew_limit 0.300
 # Mean insertion delay of each tree, from the plan's estimate for this die with 10% for routing
 set insertion_limits {slow 2.4 fast 1.2}
 
+# Early clock of the SRAM macros against the registers' mean. Never late, because that adds to the hold at their
+# inputs, and at most 0.5 ns early at the slow corner, which leaves the macro inputs 0.3 ns of setup slack
+# (doc/plan.rst, Clock trees)
+set macro_offset_limits {slow {0.0 0.5} fast {0.0 0.25}}
+
 # Read one corner's Liberty and the database, one corner a session
 set database $::env(TREES_DB)
 set stage $::env(TREES_STAGE)
@@ -140,6 +145,7 @@ set means {}
 foreach clock {clk axil_clk} {
     set groups {}
     set delays {}
+    set macros {}
     set unclocked {}
     foreach pin [all_registers -clock_pins -clock $clock] {
         set delay [pin_arrival $pin $clock]
@@ -147,8 +153,13 @@ foreach clock {clk axil_clk} {
             lappend unclocked [get_full_name $pin]
             continue
         }
+        set group [clock_group $pin]
+        if {$group eq "macro"} {
+            lappend macros [list $delay [get_full_name $pin]]
+            continue
+        }
         lappend delays [list $delay [get_full_name $pin]]
-        dict lappend groups [clock_group $pin] [lindex $delays end 0]
+        dict lappend groups $group $delay
     }
     if {![llength $delays] || [llength $unclocked]} {
         item "$stage $corner $clock tree" 0 "[llength $delays] pins measured, [llength $unclocked] without a\
@@ -187,6 +198,16 @@ foreach clock {clk axil_clk} {
         item "$stage $corner $clock skew" [expr {$skew <= $skew_limit}] "$detail, limit [format %.3f $skew_limit] ns"
     } else {
         puts "$clock: $detail"
+    }
+
+    # Check each macro's early clock against the registers' mean
+    lassign [dict get $macro_offset_limits $corner] low high
+    foreach entry $macros {
+        lassign $entry delay name
+        set offset [expr {$mean - $delay}]
+        figure ${prefix}_offset_[string map {. _ / _} $name]_ns [format %.3f $offset]
+        item "$stage $corner $name offset" [expr {$offset >= $low && $offset <= $high}] \
+            [format "%.3f ns before the registers' mean, limits %.3f to %.3f ns" $offset $low $high]
     }
 }
 

@@ -70,8 +70,8 @@ trees:
 	for stage in $(TREES_STAGES); do grep -h '^\(PASS\|FAIL\)' $(CHECKS_BUILD)/trees/$${stage}_*.log; done; \
 	exit $$failed
 
-# The match and the axil_clk insertion delay must fail at both corners on a copy of the tree database with 20
-# buffers at the axil_clk root
+# The match, the axil_clk insertion delay and the SRAM offset must fail at both corners on a copy of the tree database
+# with 20 buffers at the axil_clk root and 10 at the clock pin of u_cur's SRAM
 trees-bad:
 	@mkdir -p $(CHECKS_BUILD)/cases
 	TREES_GOOD_DB=$(FLOW_BUILD)/cts.odb TREES_DB=$(CHECKS_BUILD)/cases/clock_root_buffers.odb \
@@ -81,6 +81,7 @@ trees-bad:
 	        $(TREES_RUN) | tee $(CHECKS_BUILD)/cases/clock_root_buffers_$$corner.log || exit 1; \
 	    grep "^FAIL cts $$corner tree match:" $(CHECKS_BUILD)/cases/clock_root_buffers_$$corner.log || exit 1; \
 	    grep "^FAIL cts $$corner axil_clk insertion:" $(CHECKS_BUILD)/cases/clock_root_buffers_$$corner.log || exit 1; \
+	    grep "^FAIL cts $$corner u_cur.u_macro/A_CLK offset:" $(CHECKS_BUILD)/cases/clock_root_buffers_$$corner.log || exit 1; \
 	done
 
 # Clock gate and load-enable duty on the workload, from a yosys netlist of the RTL run under the bench in place of
