@@ -523,26 +523,58 @@ Clock trees
 ``clk`` and ``axil_clk`` are built as two trees from their own pins. Every
 register is clocked through exactly one clock gate and one leaf buffer. Each
 gate of the RTL is cloned after placement until every copy drives at most 8
-registers within 150 um (width plus height), and each copy drives its
+registers within 220 um (width plus height), and each copy drives its
 registers through one ``sg13g2_buf_4`` placed with it. The tree builder then
 sees the gates as one set of equal sinks, which it balances together, and the
 leaf buffer keeps the gate's delay independent of its load and the clock slew
-at the registers well under the 150 ps that the limits allow at the typical
+at the registers under the 150 ps that the limits allow at the typical
 corner. The tree is built only down to the gates, with at most 8 sinks a leaf
 (the kit's fanout limit) and a buffer every 300 um.
 
-The five macro clock pins hang on the leaf nets that drive the gates, each
-through an ``sg13g2_buf_8`` placed at the macro, so that a macro is clocked at
-the same time as the registers. The SRAM read paths have 0.67 ns and the
-macro input paths 0.31 ns of setup slack with the macros 0.5 ns early (run 8),
-so no designed offset is needed either way.
+The clone span sets how much of the clock network runs in every cycle. A
+gate's clock pin and the tree above it never stop, while the leaf buffer and
+the registers stop with the gate. At 150 um the release 1.0 placement gave
+1,052 clones, at 220 um 911 (run 21), which is close to the 860 that 8
+registers a clone would need. A group small enough for the gate alone could
+go without its leaf buffer (``GATE_DIRECT_LOADS``), but it would arrive a
+leaf buffer earlier than the rest and need a delay in front of the gate,
+which runs in every cycle, so every group keeps its buffer.
 
-The builder's leaves still differ by up to 0.5 ns, from their wire and load.
-After the build, every gate or macro whose sinks' mean arrival lies more than
-100 ps before the latest one's is given an ``sg13g2_buf_1`` in front of its
-clock pin, one a pass, for up to six passes. Paths cross between the two
-clocks, so the earlier tree is then delayed at its root until the mean
-insertion delays of the two trees match.
+The builder's leaves differ by up to 0.5 ns at the gates. Most of the spread
+comes from the buffers that the clock net repair adds on long tree wires:
+with no balancing, the gates sit at 8, 9 or 10 levels below the root, and
+their clock pins see the clock at 1.69, 1.76 and 1.90 ns on average at the slow
+corner (run 21). The
+gates are therefore balanced against the latest gate at the start, within
+100 ps, in passes:
+
+- A subtree whose gates all lie more than 150 ps early gets one buffer of
+  its own tree buffer's size in front of that buffer, which delays all its
+  gates together.
+- A gate that is still early gets an ``sg13g2_buf_1`` behind it, in front of
+  its leaf buffer, where it stops with the gate. Its step is measured on the
+  previous pass, and a gate that one step would take past the latest stays
+  where it is.
+
+On the release 1.0 placement this took 544 buffers in three passes, against
+2,782 ``sg13g2_buf_1`` in front of the gates' clock pins in release 1.0. A
+delay behind a gate moves the gate's clock pin earlier against its registers
+by the same amount, which the enable's setup at the gate must allow; the tree
+stage's setup repair covers it. Paths cross between the two clocks, so the
+earlier tree is then delayed at its root until the mean insertion delays of
+the two trees match.
+
+The five macro clock pins hang on the tree nets that drive the gates, each
+through an ``sg13g2_buf_8`` placed at the macro. They are left out of the
+balancing, so each macro keeps the clock of the gates' level, which comes
+about a gate and a leaf buffer before the registers' mean. That early clock
+covers part of the hold at the macro inputs, where the SRAM model asks 0.36
+to 0.41 ns at the fast corner, and costs setup at the same inputs. The macro
+input paths had 0.31 ns of setup slack with the macros 0.5 ns early (run 8),
+so ``make trees`` holds each macro between 0 and 0.5 ns before the
+registers' mean at the slow corner, and between 0 and 0.25 ns at the fast
+one. The remaining hold at the macro inputs is padded, and ``make
+hold-classes`` counts those cells.
 
 The insertion delay follows from the die. The ``clk`` pin sits in the south
 channel mouth, about 700 um from the core center, and the farthest gates lie
@@ -571,11 +603,13 @@ mean insertion delay of each tree               at most 2.4 ns at the slow corne
                                                 1.2 ns at the fast corner
 mean insertion delay, ``clk`` against           within 150 ps at the slow and fast
 ``axil_clk``                                    corners
-skew inside one tree, registers and macros      at most 300 ps at the slow corner
+skew inside one tree, registers                 at most 300 ps at the slow corner
+each SRAM's clock before the registers' mean    0 to 0.5 ns at the slow corner, 0 to
+                                                0.25 ns at the fast corner
 =============================================== ====================================
 
 The 150 ps equals the pin skew that the chip may leave between the two clocks.
-The 300 ps is under 4% of the core period. ``make trees`` measures all three
+The 300 ps is under 4% of the core period. ``make trees`` measures all four
 on the clock tree database and on the final one with its extracted
 parasitics.
 
