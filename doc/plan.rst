@@ -568,13 +568,28 @@ The five macro clock pins hang on the tree nets that drive the gates, each
 through an ``sg13g2_buf_8`` placed at the macro. They are left out of the
 balancing, so each macro keeps the clock of the gates' level, which comes
 about a gate and a leaf buffer before the registers' mean. That early clock
-covers part of the hold at the macro inputs, where the SRAM model asks 0.36
-to 0.41 ns at the fast corner, and costs setup at the same inputs. The macro
-input paths had 0.31 ns of setup slack with the macros 0.5 ns early (run 8),
-so ``make trees`` holds each macro between 0 and 0.5 ns before the
-registers' mean at the slow corner, and between 0 and 0.25 ns at the fast
-one. The remaining hold at the macro inputs is padded, and ``make
-hold-classes`` counts those cells.
+covers part of the hold at the macro inputs and costs setup at the same
+inputs. The offset was sized from the release 1.0 layout, whose macros were
+clocked with the registers (``scripts/macro_offset.tcl`` on run 19):
+
+================================ ======================================== ========================================
+Macro                            Setup slack at its inputs, slow corner   Hold slack at ``A_DIN`` without hold
+                                                                          cells, fast corner
+================================ ======================================== ========================================
+``u_coef_even``                  1.911 ns (``A_MEN``)                     +0.098 ns
+``u_coef_odd``                   0.788 ns (``A_MEN``)                     -0.267 ns (54 pins)
+``u_cur``                        0.435 ns (``A_DIN``)                     -0.135 ns (32 pins)
+``u_hist``                       1.903 ns (``A_REN``)                     -0.024 ns (5 pins)
+``u_trans``                      1.428 ns (``A_MEN``)                     -0.156 ns (30 pins)
+================================ ======================================== ========================================
+
+The read paths from the macro outputs had 0.62 ns or more and gain what the
+inputs lose. ``u_cur``'s data input bounds the offset to about 0.4 ns at the
+slow corner, which is about 0.15 ns at the fast one, so the offset covers
+``u_hist`` and part of the others, and the rest stays padded. ``make trees``
+holds each macro between 0 and 0.4 ns before the registers' mean at the slow
+corner and between 0 and 0.2 ns at the fast one, and ``make hold-classes``
+counts the hold cells that remain at the macro inputs.
 
 The insertion delay follows from the die. The ``clk`` pin sits in the south
 channel mouth, about 700 um from the core center, and the farthest gates lie
@@ -604,8 +619,8 @@ mean insertion delay of each tree               at most 2.4 ns at the slow corne
 mean insertion delay, ``clk`` against           within 150 ps at the slow and fast
 ``axil_clk``                                    corners
 skew inside one tree, registers                 at most 300 ps at the slow corner
-each SRAM's clock before the registers' mean    0 to 0.5 ns at the slow corner, 0 to
-                                                0.25 ns at the fast corner
+each SRAM's clock before the registers' mean    0 to 0.4 ns at the slow corner, 0 to
+                                                0.2 ns at the fast corner
 =============================================== ====================================
 
 The 150 ps equals the pin skew that the chip may leave between the two clocks.

@@ -29,9 +29,9 @@ set skew_limit 0.300
 set insertion_limits {slow 2.4 fast 1.2}
 
 # Early clock of the SRAM macros against the registers' mean. Never late, because that adds to the hold at their
-# inputs, and at most 0.5 ns early at the slow corner, which leaves the macro inputs 0.3 ns of setup slack
-# (doc/plan.rst, Clock trees)
-set macro_offset_limits {slow {0.0 0.5} fast {0.0 0.25}}
+# inputs, and at most 0.4 ns early at the slow corner, inside the 0.435 ns of setup slack that the tightest macro
+# input had in release 1.0 (doc/plan.rst, Clock trees)
+set macro_offset_limits {slow {0.0 0.4} fast {0.0 0.2}}
 
 # Read one corner's Liberty and the database, one corner a session
 set database $::env(TREES_DB)

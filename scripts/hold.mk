@@ -43,3 +43,16 @@ worst-paths:
 	    WORST_COUNT=10 WORST_TABLE=$(HOLD_BUILD)/worst_setup.txt $(WORST_RUN) | tee $(HOLD_BUILD)/worst_setup.log
 	set -o pipefail; WORST_DB=$(HOLD_FLOW)/final.odb WORST_CORNER=fast WORST_SPEF=$(HOLD_FLOW)/final_min.spef \
 	    WORST_COUNT=10 WORST_TABLE=$(HOLD_BUILD)/worst_hold.txt $(WORST_RUN) | tee $(HOLD_BUILD)/worst_hold.log
+
+# Setup slack at each SRAM's inputs at the slow corner, and hold slack there at the fast corner with the hold cells
+# taken out, from which the SRAMs' early clock is sized. A report, not a check.
+OFFSET_DB ?= $(FLOW_BUILD)/final.odb
+
+.PHONY: macro-offset
+macro-offset:
+	@mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; for corner in slow fast; do \
+	    spef=$$(dirname $(OFFSET_DB))/final_$$([ $$corner = slow ] && echo max || echo min).spef; \
+	    OFFSET_DB=$(OFFSET_DB) OFFSET_SPEF=$$spef OFFSET_CORNER=$$corner $(CHECKS_OPENROAD) scripts/macro_offset.tcl \
+	        | tee $(CHECKS_BUILD)/macro_offset_$$corner.txt || exit 1; \
+	done
