@@ -56,3 +56,14 @@ macro-offset:
 	    OFFSET_DB=$(OFFSET_DB) OFFSET_SPEF=$$spef OFFSET_CORNER=$$corner $(CHECKS_OPENROAD) scripts/macro_offset.tcl \
 	        | tee $(CHECKS_BUILD)/macro_offset_$$corner.txt || exit 1; \
 	done
+
+# Workload power of a sign-off run by cell class and by unit, with each register and gated buffer given the unit of
+# its clock gate. A report, not a check.
+POWER_RUN ?= build/signoff/full
+
+.PHONY: power-table
+power-table:
+	@mkdir -p $(CHECKS_BUILD)
+	UNIT_DB=$(FLOW_BUILD)/final.odb UNIT_TABLE=$(CHECKS_BUILD)/units.tsv $(CHECKS_OPENROAD) scripts/unit_map.tcl
+	$(PYTHON) scripts/power_table.py $(POWER_RUN)/power/instances.tsv --units $(CHECKS_BUILD)/units.tsv \
+	    --out $(CHECKS_BUILD)/power_table.rst

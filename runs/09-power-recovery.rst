@@ -1,0 +1,164 @@
+Runs 19 to 23: power recovery, release 1.1
+===========================================
+
+Release 1.0 draws 46.91 mW on the sustained workload at the typical corner.
+Release 1.1 lowers that with the function, the outline and the bench figures
+unchanged. These runs measured the release, tried the clock structure on its
+placement, and laid out and signed off the changed design.
+
+Run 19: the release layout, measured
+------------------------------------
+
+``make final FLOW_THREADS=8`` in a clone of commit 9d624ac (the release
+layout, whose flow inputs are those of cb8332e) with an empty build folder,
+then ``signoff run signoff/dhz.toml --only power`` on its final database.
+
+By cell class, from ``make power-table`` on run 19's sign-off power run:
+
+=====================================  =======  ==========
+Class                                  Cells    Power (mW)
+=====================================  =======  ==========
+flip-flops                             6,873    21.84
+clock gates and clones                 1,126    3.92
+gate leaf buffers                      1,126    7.13
+gate balancing buffers                 2,782    5.87
+clock tree buffers                     315      4.70
+hold delay cells                       743      0.10
+macros                                 5        0.17
+logic, inverters and data buffers      61,132   3.19
+fill, taps and antenna diodes          115,391  0.00
+total                                  189,493  46.91
+=====================================  =======  ==========
+
+Of 6,873 flip-flops, 3,808 draw 4 uW or more and 2,454 under 0.5 uW.
+
+By unit, with each register, clock gate, leaf buffer and gate delay given the unit of its gate:
+
+======================================  =======  ==========
+Unit                                    Cells    Power (mW)
+======================================  =======  ==========
+(clock tree)                            3,097    10.57
+``u_coef``                              3,158    6.30
+``u_recover``                           1,706    5.42
+``u_rowacc``                            1,439    5.37
+``u_trans_unit``                        2,800    4.72
+``u_solver``                            4,013    4.25
+(logic without a unit in its name)      170,158  3.19
+``u_passthru``                          238      1.65
+``u_moments``                           298      1.41
+``u_shadow``                            213      1.20
+``u_input``                             219      1.19
+``u_status``                            101      0.49
+``u_outbuf``                            104      0.41
+``u_candidates``                        115      0.38
+``u_cur``                               207      0.16
+(hold cells)                            743      0.10
+``u_regfile``                           159      0.05
+``u_core_reset``                        11       0.03
+``u_axil_reset``                        11       0.02
+``u_hist``                              208      0.01
+``u_coef_even``                         208      0.00
+``u_coef_odd``                          208      0.00
+``u_trans``                             79       0.00
+======================================  =======  ==========
+
+The sign-off command gave ``power_mw=46.913``, the figure of release 1.0. The
+clock network (tree, gates, leaf buffers and the delays in front of the
+gates) takes 21.62 mW and the flip-flops 21.84 mW; 3,808 flip-flops draw
+4 uW or more, which is a flop clocked in almost every cycle.
+
+The duty of every clock gate and of every enable group of 8 bits or more
+comes from ``make duty``: the RTL elaborated by yosys and run under the
+bench's workload (two 128x96 frames, 52,278 cycles, a pixel accepted in 47.0%
+of them). The full tables are in 09-duty-1.0.rst and 09-duty-1.1.rst. On
+average 4,399 of the 6,952 flops of the release RTL are clocked in a cycle.
+The six ``u_cg_pixel`` gates pass every cycle and clock 2,736 flops, and
+``u_trans_unit.u_cg_main`` (636 flops), ``u_shadow.u_cg_bank`` (162) and the
+solver's multiplier and window gates (268) also pass every cycle, while their
+units work in well under 10% of the cycles. The enable groups that waste the
+most are the row accumulator's wait and work slots (217 and 256 bits,
+loading in 0 and 7% of cycles), the shadow banks (162 bits, once a frame),
+``c1_cv`` and ``c1_dv`` in ``u_coef`` (172 bits, 1.5%) and the
+``u_trans_unit`` candidate, spread and best registers (160 bits, under 1%).
+
+The changes were ranked from these tables. A flop clocked in every cycle
+draws about 4.8 uW, and its leaf buffer's share follows it, so the saving of
+a gate change is about 4.8 uW for each flop-cycle it stops. The clock gates'
+own clock pins, the tree and the delays in front of the gates never stop.
+
+==== ================================================ ============================= ===========================
+Rank Change                                           From the tables               Estimate
+==== ================================================ ============================= ===========================
+1    pixel data by valid (u_input to u_recover)       2,736 flops at duty 1.0,      about 6 mW
+                                                      pixel in 47% of cycles
+2    activity gates in u_trans_unit and the solver    904 flops at duty 1.0, units  about 4 mW
+                                                      busy under 6% of cycles
+3    delays in front of the gates                     2,782 cells, 5.87 mW, never   3 to 4 mW
+                                                      stopped
+4    load groups (row accumulator slots, shadow       about 1,100 bits, gates at    about 4 mW
+     banks, coefficient entries, trans registers,     duty 0.47 to 1.0, loads
+     status counters)                                 under 8%
+5    fewer gate clones (wider clusters)               1,126 gates, 3.92 mW, clock   about 0.5 mW
+                                                      pins never stopped
+==== ================================================ ============================= ===========================
+
+Left out: the hold cells (0.10 mW) and the macros (0.17 mW) draw too little;
+the logic (3.19 mW) follows the data, which the workload fixes. A gate that
+drives its registers without a leaf buffer saves only the buffer's own
+share, because the registers' clock pins switch either way, and it would
+arrive a buffer earlier than the others and need a delay in front of the
+gate, which never stops; so every gate keeps its leaf buffer. The load
+groups under gates that are already mostly stopped (the divider's
+``divisor_held``, the window's read registers) would save under 0.01 mW.
+
+Run 20: first placement of the gated RTL
+----------------------------------------
+
+``make stitch FLOW_THREADS=4`` on the first half of the RTL changes (commit
+9b5b6f1), in a folder of its own, to see the new enables in placement. The
+placed design met timing (+0.034 ns at placement, -0.032 ns after scan
+stitching, on a ``u_trans_unit`` data path that the tree stage repairs), and
+no new enable was among the worst paths.
+
+Run 21: the clock structure on the release placement
+----------------------------------------------------
+
+The tree stage was run on run 19's stitched database with 4 threads, once for
+each change to flow/cts.tcl and flow/balance_gates.tcl, and judged at the
+tree stage.
+
+======== ======================================================= ======== ============== ==========================
+Try      Change                                                  Clones   Balance cells  Result
+======== ======================================================= ======== ============== ==========================
+release  one ``sg13g2_buf_1`` a pass in front of each early      1,052    2,782          184 groups still early
+         gate, 6 passes                                                                  after the last pass
+A        a buffer in front of the highest tree buffer whose      1,052    stopped        the latest gate rose each
+         gates are all early                                                             pass (2.32 to 3.02 ns)
+A3       as A, the buffer of the tree buffer's own size, and     1,052    1,168          clk insertion 2.336 ns
+         earlier buffers counted as tree buffers                                         against 2.194 ns
+D        no balancing at all                                     1,052    0              gates 1.83 to 2.31 ns
+E        as A3, a gate's own buffer behind it, subtrees only     1,052    1,673          latest rose 2.32 to
+         when 50 ps more than the tolerance early                                        2.38 ns, not settled
+F        as E, clones within 220 um                              911      1,386          latest rose 2.23 to
+                                                                                         2.31 ns, not settled
+G        as F, target fixed at the first pass, a gate's step     911      544            settled in 3 passes,
+         measured, no step past the target                                                gates 2.229 to 2.247 ns
+======== ======================================================= ======== ============== ==========================
+
+Try D showed where the spread starts. Without balancing, the gates' clock
+pins sit at 8, 9 or 10 buffers below the root (818, 250 and 38 gates), at
+1.69, 1.76 and 1.90 ns on average, and a gate's sinks follow its clock pin
+(correlation 0.94). The extra levels are the buffers that the clock net
+repair adds on long tree wires, not the leaf loads, which spread the gates'
+own delay by only 0.29 to 0.39 ns. Try A's latest gate rose because one pass
+could delay a group twice, in front of a shared buffer and again lower down;
+counting the earlier passes' buffers as part of the tree ended that. Tries E
+and F still crept upwards, because a gate just past the tolerance overshot
+the latest with a step of 0.1 ns. Try G settled.
+
+Tries E, F and G stopped with an error after the setup repair of the tree
+stage, because flow/cts.tcl was edited while they ran and OpenROAD reads its
+script as it goes. Their balancing figures are complete; their repair and
+insertion figures are not, and the full flow (run 22) gives those.
+
+@@RUN22@@
