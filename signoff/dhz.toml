@@ -73,3 +73,15 @@ max = 37.5
 [[goal]]
 figure = "cell_area_um2"
 max = 1080510
+
+# hold branches behind a gate of the same load term: the gate opens only when the load is true, so in functional
+# mode the register never sees an edge with its load false
+[[coverage.exclude]]
+module = "dhz_rowacc"
+text = ["if (accumulate & ~segment_end) begin", "if (wait_from_push) begin"]
+reason = "acc and the wait slot are clocked by u_cg_segment and u_cg_wait, whose enables are these load terms with the stall"
+
+[[coverage.exclude]]
+module = "dhz_coef"
+text = ["end else if (cf_coef_ack & sv_coef_row_end) begin"]
+reason = "row_written is clocked by u_cg_rows, which opens only on this load or on a flush, whose branch comes first"
