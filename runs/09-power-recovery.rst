@@ -161,4 +161,91 @@ stage, because flow/cts.tcl was edited while they ran and OpenROAD reads its
 script as it goes. Their balancing figures are complete; their repair and
 insertion figures are not, and the full flow (run 22) gives those.
 
-@@RUN22@@
+Run 22: the gated RTL to GDS
+----------------------------
+
+``make gds views FLOW_THREADS=8`` on commit bc9c5f8 (the final RTL and the
+new clock structure) in an empty build folder, then ``signoff run --only
+power`` and ``--only slack`` on its final database.
+
+======================================== ================== ==================
+Figure                                   Release 1.0        Run 22
+======================================== ================== ==================
+gate clones and RTL gates                1,126              1,023
+balance buffers at the gates             2,782              499
+mean insertion, ``clk``, slow / fast     2.103 / 0.844 ns   2.039 / 0.813 ns
+setup after the tree (flow)              +0.048 ns          +0.006 ns
+setup at global route, after repair      -0.379 ns          -0.427 ns
+setup, final (flow)                      +0.052 ns          -0.201 ns
+hold, final (sign-off)                   +0.063 ns          +0.086 ns
+hold cells                               743                394
+cell area                                1,080,510 um2      1,045,773 um2
+power, workload, typical corner          46.913 mW          24.151 mW
+======================================== ================== ==================
+
+The power fell by 22.76 mW, 48.5%, against the 20% that release 1.1 asks.
+Most of it is the flip-flops (21.84 to 9.66 mW), which now clock in about a
+third of the cycles, and the clock cells below the tree (16.92 to 6.13 mW).
+The tree itself stayed at 4.9 mW.
+
+By cell class:
+
+=====================================  =======  ==========
+Class                                  Cells    Power (mW)
+=====================================  =======  ==========
+flip-flops                             6,873    9.66
+clock gates and clones                 1,023    2.51
+gate leaf buffers                      1,023    2.78
+gate balancing buffers                 499      0.84
+clock tree buffers                     297      4.90
+hold delay cells                       394      0.08
+macros                                 5        0.17
+logic, inverters and data buffers      60,153   3.21
+fill, taps and antenna diodes          116,515  0.00
+total                                  186,782  24.15
+=====================================  =======  ==========
+
+Of 6,873 flip-flops, 835 draw 4 uW or more and 4,095 under 0.5 uW.
+
+By unit:
+
+======================================  =======  ==========
+Unit                                    Cells    Power (mW)
+======================================  =======  ==========
+(clock tree)                            351      5.46
+``u_coef``                              3,186    4.49
+(logic without a unit in its name)      170,304  3.21
+``u_recover``                           1,801    3.19
+``u_rowacc``                            1,473    1.80
+``u_passthru``                          245      1.65
+``u_solver``                            4,043    1.34
+``u_moments``                           295      0.81
+``u_input``                             226      0.63
+``u_trans_unit``                        2,797    0.44
+``u_outbuf``                            113      0.36
+``u_candidates``                        117      0.21
+``u_cur``                               207      0.16
+``u_status``                            109      0.16
+(hold cells)                            394      0.08
+``u_shadow``                            238      0.06
+``u_regfile``                           157      0.05
+``u_core_reset``                        12       0.03
+``u_axil_reset``                        11       0.02
+``u_hist``                              208      0.01
+``u_coef_even``                         208      0.00
+``u_coef_odd``                          208      0.00
+``u_trans``                             79       0.00
+======================================  =======  ==========
+
+Setup misses by 0.201 ns at the slow corner on 35 of 15,114 endpoints,
+4.29 ns in all, every one on the solver's compare cone from ``eps_n`` into
+``even_din``. The sign-off command gives the same figure. The path has 7.4
+ns of logic, as in release 1.0, but its launching register sits under
+``u_cg_accumulator`` and sees the clock at 2.142 ns, while ``even_din``
+under ``u_cg_offset`` sees it at 1.916 ns, so 0.23 ns of skew runs against
+it. Release 1.0 clocked the two within 0.1 ns. The ECO stage removed no
+delay cell there, because none is on the path. No further ECO round was run:
+it would have left no time for the release run. The miss is listed in
+signoff/pending.
+
+@@RUN23@@
