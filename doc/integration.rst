@@ -24,17 +24,22 @@ skew added to the uncertainty between the two clocks. The block's Liberty model
 does not show these internal paths, so the chip's own timing cannot find a
 violation of this limit: check the pin skew explicitly.
 
-The mean insertion delay from each pin to the registers, from ``make trees``
-on the final extraction of the release run (run 12, runs/07-release.rst),
-is given below. Budget the chip's own tree against these figures. The
-macros' clock pins lie inside the registers' spread, with no designed offset.
+The mean insertion delay from each pin to the registers of release 1.1, from
+the final stage of run 22 on its final extraction (runs/09-power-recovery.rst),
+is given below. Budget the chip's own tree against these figures. The SRAM
+clock pins are clocked early on purpose, 0 to 0.4 ns before the registers'
+mean at the slow corner (doc/plan.rst, Clock trees); that offset is inside
+the block and needs nothing from the chip.
 
 ============== ============ ============
 Clock          Slow corner  Fast corner
 ============== ============ ============
-``clk``        2.103 ns     0.844 ns
-``axil_clk``   2.158 ns     0.882 ns
+``clk``        2.039 ns     0.813 ns
+``axil_clk``   2.016 ns     0.814 ns
 ============== ============ ============
+
+Release 1.0 had 2.103 and 2.158 ns at the slow corner and 0.844 and 0.882 ns
+at the fast one.
 
 In scan shift both clocks run at 25 MHz (40 ns), with the same pins and the
 same pin skew limit.
@@ -132,13 +137,21 @@ ring                        Metal5 and TopMetal1, 5.0 um wide, 2.0 um apart,
                             2,005.42 um, VSS at x = 23.62 and 1,998.42 um
 =========================== ===================================================
 
+On the bench's sustained workload (two 128x96 frames at 8.333 ns, a pixel
+accepted in 47% of the cycles, as in the 1280x720 stream at 60 frames a
+second) the block draws 24.15 mW at the typical corner in release 1.1 (run
+22), against 46.91 mW in release 1.0.
+Idle blanking costs little: the pixel path, the transmission unit and the
+solver clock only while they hold work.
+
 TopMetal2 is free above the whole block. Run the chip's grid on TopMetal2 from
 west to east across the straps, with the lines of each net at most 151.2 um
 apart, and drop a TopVia2 on every crossing of a TopMetal2 VDD line with a VDD
 strap and of a VSS line with a VSS strap, over the whole block. The static IR
 drop limit of the requirements is 2% of 1.2 V (24 mV) per rail for the block
 and the chip together. The block's own static drop, fed over every TopMetal1 strap,
-is 0.18% (2.18 mV) on VSS and 0.09% (1.11 mV) on VDD in the release run.
+is 0.18% (2.18 mV) on VSS and 0.09% (1.11 mV) on VDD in the release 1.0 run, at
+almost twice the power of release 1.1.
 Fed only at the crossings of TopMetal2 lines 151.2 um apart (``make ir-tm2``,
 run 14), it is 0.18% (2.20 mV) on VSS and 0.10% (1.14 mV) on VDD, which
 leaves 1.82% (21.8 mV) on VSS and 1.90% (22.9 mV) on VDD to the chip's
