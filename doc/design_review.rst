@@ -181,9 +181,10 @@ PR-2  high     ``FRAME_COUNT`` (16 bits) and ``HOLD_COUNT`` A group with a synch
                core reset ``FRAME_COUNT`` still reads 2,                                                 and the locked bench runs each reset alone
                and at power-up the counters read unknown.                                                (``test=resets``).
 PR-3  medium   An early macro clock that meets setup at the The offset is sized from the release tree's  ``make trees`` checks the macros' early
-               macro inputs (about 0.8 ns at the slow       slack at both corners, some hold padding is  clock against its limits. ``make
-               corner, with ``A_MEN`` from the stall the    expected to stay, and the balancing step     hold-classes`` sorts the remaining hold
-               tightest) is only about 0.3 ns at the fast   leaves the macro pins out.                   cells.
+               macro inputs (about 0.8 ns at the slow       slack at both corners, some hold padding is  clock against 0 to 0.4 ns (sized by
+               corner, with ``A_MEN`` from the stall the    expected to stay, and the balancing step     ``make macro-offset`` on run 19).
+               tightest) is only about 0.3 ns at the fast   leaves the macro pins out.                   ``make hold-classes`` sorts the hold
+                                                                                                         cells: 394 in run 22, 743 in 1.0.
                corner, against 0.36 to 0.41 ns of ``A_DIN``
                hold plus 0.05 ns uncertainty. Run 7, with
                the macros about 0.5 ns early, still needed
@@ -191,8 +192,8 @@ PR-3  medium   An early macro clock that meets setup at the The offset is sized 
                balancing step would also delay the macro
                pins back.
 PR-4  medium   The 37.5 mW target needs 9.4 mW less than    The release layout's power report was read   The measurement table in runs/ and
-               release 1.0. About half of the roughly 2,000 by cell class. 16.9 mW sit in the gate       ``signoff`` power on the final layout.
-               flops on the pixel gates must still move in  clones, their leaf buffers and the balancing
+               release 1.0. About half of the roughly 2,000 by cell class. 16.9 mW sit in the gate       ``signoff`` power on the final layout:
+               flops on the pixel gates must still move in  clones, their leaf buffers and the balancing 24.15 mW in run 22.
                blanking, and gating by valid was estimated  chains in front of them, so the plan adds
                at about 4.4 mW, with less from the load     the redesign of that structure. 37.5 mW
                groups. The records suggested 40 to 42 mW.   stays the target of both changes together.

@@ -1,15 +1,101 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 of Moosburg-DHZ is the hard block for chip integration, built
-from the release commit by ``make signoff``. The release run is run 12
-(runs/07-release.rst), ``make signoff`` in a clean checkout of commit cb8332e,
-which the tag ``v1.0`` marks; this note and the run record were committed
-after it and change no input of the build. Every figure below comes from that run unless it names
+Each release is named by its commit; the repository carries no tags. A
+release is built by ``make signoff FLOW_THREADS=8`` in a clean checkout of
+its commit.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit b391901. It recovers power on the same outline, with
+the function and every bench figure of release 1.0. Its release run is run 23
+(runs/09-power-recovery.rst): ``make signoff FLOW_THREADS=8
+SIGNOFF_FLAGS=--record`` in a clean checkout of b391901, on the build of run
+22, whose stages it found up to date by content.
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+- The RTL gates the pixel stages' data by the stall and the entering valid,
+  moves register groups of 8 bits or more behind gates of their own load
+  term, and gates ``u_trans_unit`` and the solver by activity (doc/plan.rst,
+  Clock gating for power). The kit gates went from 74 to 116, and the flops
+  clocked in an average workload cycle from 4,399 to 1,689 of 6,952
+  (runs/09-duty-1.0.rst, runs/09-duty-1.1.rst). The RTL is frozen again at
+  commit 8d53270.
+- ``m_axis_tdata`` is defined only while ``m_axis_tvalid`` is high
+  (doc/interface.rst). Every other output is as in release 1.0 in every
+  cycle after reset, which ``make compare`` checks against the release 1.0
+  RTL.
+- The clock gates are cloned over 220 um instead of 150 um (1,023 gates and
+  clones instead of 1,126), and the gates are balanced in front of shared
+  tree buffers and behind the gates instead of in front of every gate (499
+  balance buffers instead of 2,782).
+- The SRAMs keep the clock of the gates' level, 0 to 0.4 ns before the
+  registers at the slow corner, which ``make trees`` checks; hold cells went
+  from 743 to 394.
+- New own checks: ``make compare`` and ``compare-bad``. ``make
+  antenna-strict`` is gone. New reports: ``make duty``, ``make
+  power-table``, ``make macro-offset``.
+- The sign-off configuration holds the power goal (at most 37.5 mW) and the
+  cell area goal (at most 1,080,510 um2), and leaves three hold branches
+  that the gates make unreachable out of the coverage.
+
+Results
+~~~~~~~
+
+======================================= ================== ==================
+Figure                                  Release 1.0        Release 1.1
+======================================= ================== ==================
+power, workload, typical corner         46.91 mW           24.15 mW
+cell area                               1,080,510 um2      1,045,773 um2
+setup, ``func``, slow                   +0.056 ns          -0.201 ns (open)
+hold, fast                              +0.063 ns          +0.086 ns
+hold cells                              743                394
+mean insertion, ``clk``, slow / fast    2.103 / 0.844 ns   2.039 / 0.813 ns
+coverage, lines / branches              99.7% / 99.4%      99.7% / 99.38%
+mutants, sign-off draw                  29 of 30, 16 of 20 30 of 30, 16 of 20
+bench figures                           1000, 11, 2, 276   1000, 11, 2, 276
+======================================= ================== ==================
+
+The bench figures are pixels per kcycle, latency, pass-through and solver
+cycles; the input holds none. The sign-off figures of the release run are in its record.
+
+Open items
+~~~~~~~~~~
+
+- Setup misses by 0.201 ns on 35 endpoints of the solver's compare cone from
+  ``eps_n`` into ``even_din``, where 0.23 ns of clock skew runs against the
+  path. It is listed in signoff/pending, so release 1.1 is not signed off.
+- The branch coverage is 99.38% against 99.4%: the five uncovered branches
+  are those of release 1.0, and the gating removed points from the total.
+- Mutant survivor ``dhz_recover.v:239`` (a case item of the leading-zero
+  count stuck at 1) of the new draw was not traced, and the locked bench has
+  no case for it.
+- The release 1.0 items below on cell count, IR feed, SRAM hold cells and
+  equivalence still stand.
+
+Building release 1.0
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 stays buildable from its commit: in a clean checkout, ``git
+checkout cb8332e``, then ``make gds views FLOW_THREADS=8`` in an empty build
+folder gives its layout and hand-off set. Its testbench predates the one
+locked with release 1.1, so the sign-off command's lock group is expected to
+fail on that commit; this was not run.
+
+Release 1.0
+-----------
+
+Release 1.0 of Moosburg-DHZ is commit cb8332e, built by ``make signoff``. Its
+release run is run 12 (runs/07-release.rst), ``make signoff`` in a clean
+checkout of that commit; this note and the run record were committed after it
+and change no input of the build. Every figure below comes from that run unless it names
 another.
 
 What 1.0 contains
------------------
+~~~~~~~~~~~~~~~~~
 
 - The RTL in rtl/, frozen at commit 49e40c9: the dehaze engine at 120 MHz
   with its register interface at 60 MHz, eight scan chains and five SRAM
@@ -25,7 +111,7 @@ What 1.0 contains
   testbench, the bit-exact model and the own checks.
 
 Building the hand-off set
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On a machine with the tools that the README lists, in a clean checkout of
 the release commit::
@@ -38,7 +124,7 @@ The flow repeats exactly at a fixed thread count; another count gives another
 layout, which must be signed off again.
 
 Results
--------
+~~~~~~~
 
 The sign-off command gave ``SIGNOFF PASS``: every group passed or had nothing
 to judge (lock, frozen, rebuilt, levels, faults), and every
@@ -66,7 +152,7 @@ DRC, LVS, router violations             0, clean, 0
 The README's targets table gives every target with its figure.
 
 Open items
-----------
+~~~~~~~~~~
 
 Nothing fails; signoff/pending is empty. These stay open:
 
@@ -86,8 +172,8 @@ Nothing fails; signoff/pending is empty. These stay open:
   ``scan_out`` bits, and 13 of 22,169 compare points rest on 20,000 random
   cycles instead of a proof. The scan path is covered by ``make scan-sim``.
 
-Changes since 1.0
------------------
+Changes after 1.0
+~~~~~~~~~~~~~~~~~
 
 The layout and the hand-off set are those of 1.0. The work on the main branch
 after the release is recorded in runs/08-after-release.rst:
@@ -97,9 +183,10 @@ after the release is recorded in runs/08-after-release.rst:
 - doc/integration.rst asks the chip for TopMetal2 lines at most 151.2 um
   apart. Fed only at their crossings with the straps, the block drops 2.20 mV
   on VSS and 1.14 mV on VDD (``make ir-tm2``, run 14).
-- ``make antenna-strict`` joins the own checks. On the release GDS it finds
-  two nets at antenna ratios of 202.3 and 206.3, under the 220 that may stand
-  (run 15).
+- ``make antenna-strict`` read the release GDS with a stricter copy of the
+  kit's antenna deck and found two nets at ratios of 202.3 and 206.3 (run
+  15). It was taken out again in release 1.1, because antennas are judged by
+  the sign-off command.
 - Run 7, rebuilt, gives the hold cells before the closure work by class
   (run 16).
 - Two bench cases, ``extremes`` and ``coef_depth``, catch mutants of a second

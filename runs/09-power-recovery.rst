@@ -248,4 +248,4 @@ delay cell there, because none is on the path. No further ECO round was run:
 it would have left no time for the release run. The miss is listed in
 signoff/pending.
 
-@@RUN23@@
+

@@ -8,60 +8,51 @@ it goes to the video DMA. It is hardened as one flat IHP SG13G2 block with a
 120 MHz core clock, five SRAM macros and a register interface on a 60 MHz
 clock.
 
-![Routed design](runs/07-routed.png)
+![Routed design](runs/09-routed.png)
 
-The routed database of the release run: standard cells in blue, the clock
-tree in orange, the five SRAM macros in grey, pins in red.
+The routed database of release 1.1 (run 22): standard cells in blue, the
+clock gates, leaf buffers and tree in orange, the five SRAM macros in grey,
+pins in red.
 
-**Status: signed off, release 1.0.** The release run, run 12, is
-`make signoff` in a clean checkout of commit cb8332e (tag `v1.0`; the
-record and these notes came after it). The sign-off command gave
-`SIGNOFF PASS dhz: 29 passed; not applicable: lock, frozen, rebuilt,
-levels, faults` (the clone has no lock folder beside it; the lock group
-passed in run 11), and every own check passed with its bad input failing
-(runs/07-release.rst). Its layout is byte for byte that of run 11, which
-recorded the sign-off figures in runs/signoff.csv.
+**Status: release 1.1, not signed off.** Release 1.1 (commit b391901)
+recovers power on the release 1.0 outline: 24.15 mW on the sustained
+workload against 46.91 mW, with the function and every bench figure
+unchanged. Setup misses by 0.201 ns on 35 endpoints of one solver path, which
+signoff/pending lists, so the sign-off command cannot give SIGNOFF PASS. The
+release run is run 23, `make signoff` in a clean checkout of b391901
+(runs/09-power-recovery.rst). Its results are in the run record.
 
-After the release, the main branch added bench cases, own checks and notes,
-but no change to the layout (runs/08-after-release.rst). Run 18, `make signoff`
-on commit 245abaf with the release layout, gave `SIGNOFF PASS dhz: 30 passed;
-not applicable: frozen, rebuilt, levels, faults`, and every own check passed
-but `bench-w1c-bad`, whose script missed the renamed collisions run. It was
-mended in 5819ec7 and then passed on its own. The release bars
-(`signoff run --release`, run 13) pass as well.
+Release 1.0 (commit cb8332e, run 12) was signed off with SIGNOFF PASS and
+stays buildable from that commit (doc/release.rst). Releases are named by
+their commits; the repository has no tags.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.333 ns at the slow corner, 5% OCV, 250 ps uncertainty | +0.056 ns in `func`, +3.219 ns in `shift` | run 12, `signoff` |
-| Hold | met at the fast corner, 50 ps uncertainty | +0.063 ns in `func` and `shift` | run 12, `signoff` |
-| Throughput, sustained workload | 1000 pixels per kcycle | 1000 (128x96 pair), 1000 (1280x720 pair on the RTL and on the final netlist) | bench `test=workload`, `make hd`, `make hd-netlist` |
-| Pixel latency without backpressure | at most 12 cycles | 11 | bench `test=workload`, `make hd-netlist` |
-| Pass-through latency | exactly 2 cycles | 2 | bench `test=workload`, `make hd-netlist` |
-| Solver time per block | at most 450 cycles | 276 | bench `test=workload`, `make hd-netlist` |
-| Input holds, 1280x720 back to back | none | 0 cycles | `make hd`, `make hd-netlist` |
-| Size | about 32,000 cells (estimate) | 54,653 logic cells at 4 candidates | run 12, `signoff` |
-| Outline | 1.4 to 1 from 52% utilization | die 2,027.04 x 1,447.74 um, 1.4001 to 1 | run 12, `make outline` |
-| Clock trees | means within 150 ps, skew at most 300 ps, insertion at most 2.4 ns slow and 1.2 ns fast | `clk` skew 0.263 ns, `axil_clk` 0.038 ns; insertion 2.103 and 2.158 ns (slow), 0.844 and 0.882 ns (fast) | run 12, `make trees` |
-| Static IR drop | 2% per rail | 0.18% (2.18 mV, VSS), fed over every TopMetal1 strap; 0.18% (2.20 mV, VSS) fed only under TopMetal2 lines 151.2 um apart | run 12, `signoff`; run 14, `make ir-tm2` |
-| Power, workload | (reported) | 46.91 mW, sustained workload at 8.333 ns, typical corner | run 12, `signoff` |
-| DRC and LVS | clean, no waiver | 0 DRC violations, LVS clean, 0 router violations | run 12, `signoff` |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | run 12, `signoff` |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20; with `--seed 2` 27 of 30, 17 of 20 (the 1.0 bench: 23 of 30) | run 12, run 18, `signoff`; run 17 |
+| Core clock, setup | 8.333 ns at the slow corner, 5% OCV, 250 ps uncertainty | -0.201 ns in `func` on 35 of 15,114 endpoints (open) | run 22, `signoff --only slack` |
+| Hold | met at the fast corner, 50 ps uncertainty | +0.086 ns | run 22, `signoff --only slack` |
+| Power, workload | at most 37.5 mW at the typical corner (release 1.1 goal) | 24.15 mW (release 1.0: 46.91 mW) | run 22, `signoff --only power` |
+| Cell area | at most 1,080,510 um2 | 1,045,773 um2 | run 22 |
+| Throughput, sustained workload | 1000 pixels per kcycle | 1000 | bench `test=workload` |
+| Pixel latency without backpressure | at most 12 cycles | 11 | bench `test=workload` |
+| Pass-through latency | exactly 2 cycles | 2 | bench `test=workload` |
+| Solver time per block | at most 450 cycles | 276 | bench `test=workload` |
+| Input holds | none | 0 cycles | bench `test=workload` |
+| Outline | 1.4 to 1 from 52% utilization | die 2,027.04 x 1,447.74 um, as release 1.0 | `make outline` |
+| Clock trees | means within 150 ps, skew at most 300 ps, insertion at most 2.4 ns slow and 1.2 ns fast, SRAMs 0 to 0.4 ns early | insertion `clk` 2.039 / 0.813 ns, `axil_clk` 2.016 / 0.814 ns (slow / fast, flow's final stage) | run 22 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.38% of branches (release 1.0: 99.4%) | `signoff --only coverage` on the final RTL |
+| Mutants | at least 29 of 30 and 16 of 20 (release 1.0) | 30 of 30, 16 of 20 on the new sign-off draw | `signoff --only mutants` on the final RTL |
+| Function against release 1.0 | every output every cycle, `m_axis_tdata` only while valid | 8 of 8 seeds, 24 million cycles | `make compare` |
 
-The block is flat, so its timing is the sign-off command's own flat timing
-of the routed database with extracted parasitics; there is no hierarchy to
-time across. Run 11 (the same flow inputs, in another checkout) gave the
-same figures and recorded them in runs/signoff.csv.
+
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit 49e40c9, the last commit that changed `rtl/`.
-From here on an RTL change needs a reason from a report, a review or a failing
-test. At 52% starting utilization the frozen RTL (834,992 um2 of cells after
-the synthesis buffers are removed, 592,976 um2 of macros) gives this outline,
-which `OUTLINE_CELL_AREA` in `flow/flow.mk` now fixes:
+The RTL of release 1.1 is frozen at commit 8d53270, the last commit that
+changed `rtl/`. The power report of release 1.0 lifted the freeze of 49e40c9
+for the gating work. The outline is release 1.0's, which
+`OUTLINE_CELL_AREA` in `flow/flow.mk` fixes:
 
 | Figure | Value |
 |---|---|
@@ -71,46 +62,34 @@ which `OUTLINE_CELL_AREA` in `flow/flow.mk` now fixes:
 | Aspect ratio, die | 1.400 to 1, long side west to east |
 | Aspect ratio, core | 1.398 to 1 |
 
-## Closed and open
+## Open
 
-Closed in the release run: every group of the sign-off command passed, and
-the own checks `xcheck`, `hd`, `hd-netlist`, `scan-sim`, `outline`,
-`trees`, `views-load`, `hold-classes` and `bench-w1c-bad` passed, each with
-its bad input failing as it must. The clock trees meet their skew and
-insertion targets, the hand-off views load into a parent at both corners,
-and the hold cells are sorted by cause (runs/07-release.rst).
-
-Open, with nothing failing:
-
-* The cell count is 54,653 against the 32,000 of the plan's estimate, at the
-  smallest candidate count that the limits allow.
-* The IR drop of the sign-off run is judged with the supply fed over every
-  TopMetal1 strap. Fed only where TopMetal2 lines 151.2 um apart cross the
-  straps, it is the same within 0.03 mV (run 14); the chip's bumps and grid
-  are not known.
-* The strict reading of the kit's antenna deck (`make antenna-strict`,
-  run 15) finds two nets at ratios of 202.3 and 206.3 against the rule's
-  200, under the 220 that may stand; the kit's own deck passes them. It was
-  added to the own checks after the release run, which did not run it.
-* Five mutants of the sign-off draw and six of the `--seed 2` draw survive
-  the bench. Each was traced to a change that no port can show (doc/plan.rst,
-  Verification); two of those traces rest on reading the RTL alone. One
-  shows that the divider's overflow flag is redundant (DR-19); it is kept in
-  the frozen RTL.
-* 557 of the 743 hold cells sit at SRAM inputs, set by the SRAM model's
-  hold time at the fast corner (0.3 to 0.4 ns on `A_DIN`), not by the tree.
-* The equivalence check compares with `scan_en` and `test_mode` low, leaves
-  the `scan_out` bits out, and rests 13 of 22,169 compare points on random
-  simulation instead of a proof; the scan path is covered by `scan-sim`.
+* Setup misses by 0.201 ns at the slow corner on the solver's compare cone
+  from `eps_n` into `even_din` (35 endpoints, 4.29 ns in all). The
+  launching gate's registers see the clock 0.23 ns after the capturing ones.
+  No setup ECO round was run. It is listed in signoff/pending.
+* The cell count is about 54,600 logic cells against the 32,000 of the
+  plan's estimate, at the smallest candidate count that the limits allow.
+* The IR drop is judged with the supply fed over every TopMetal1 strap; the
+  chip's bumps and grid are not known (release 1.0, run 14, fed under a
+  TopMetal2 grid, differed by 0.03 mV).
+* Hold cells at the SRAM inputs remain, set by the SRAM model's hold time at
+  the fast corner; the SRAMs' early clock covers part of it.
+* Mutant survivors of the new draw: four, of which `dhz_recover.v:239` was
+  not traced and the locked bench has no case for it (doc/plan.rst).
+* The equivalence check compares with `scan_en` and `test_mode` low and
+  leaves the `scan_out` bits out; the scan path is covered by `scan-sim`.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of CI (`.ci/run`): model self-tests, the sign-off command on the sources, bench, coverage and mutants, the flow through placement, the early constraint check and the floorplan check with its bad input |
-| `make signoff` | every stage from synthesis to GDS and the views, then `signoff run signoff/dhz.toml` with every group and the own checks side by side; hours |
+| `make signoff` | every stage from synthesis to GDS and the views, then `signoff run signoff/dhz.toml` with every group and the own checks side by side; hours. A release run adds `SIGNOFF_FLAGS=--record`, which writes runs/signoff.csv |
 | `make gds views` | the flow to the GDS and the hand-off views under `build/flow/views` (GDS, LEF, Liberty slow and fast, netlist, SPEF max and min, SDC `func` and `shift`, pin order, scan chains; doc/integration.rst) |
-| `make own-checks` | the own checks on an existing build: `xcheck`, `hd`, `hd-netlist`, `scan-sim`, `outline`, `trees`, `views-load`, `hold-classes`, `antenna-strict`, each with its `-bad` input, and `bench-w1c-bad` |
+| `make own-checks` | the own checks on an existing build: `xcheck`, `hd`, `hd-netlist`, `scan-sim`, `outline`, `trees`, `views-load`, `hold-classes`, `compare`, each with its `-bad` input, and `bench-w1c-bad` |
+| `make compare` | the RTL against the release 1.0 RTL (taken from git at run time), every output in every cycle, `m_axis_tdata` only while valid; needs the full history |
+| `make duty`, `make power-table`, `make macro-offset` | reports: gate and load duty on the bench workload, power by class and unit from a sign-off run, the SRAMs' setup and hold slack for their early clock |
 | `make ir-tm2` | the sign-off command's power and IR groups with the supply fed only where TopMetal2 lines 151.2 um apart cross the straps (writes signoff/ir/dhz.toml) |
 | `make worst-paths` | the ten worst setup and hold paths of the final database with their class (a report) |
 | `make bench`, `make unit` | the testbench runs, the unit benches |
@@ -133,10 +112,10 @@ Python module, and Python 3 with pytest.
 | rtl/ | the Verilog, one module per file |
 | tb/ | the top-level testbench |
 | model/ | the bit-exact Python model |
-| tests/ | model tests, unit benches, the bench's generated cases, the four-state and 1280x720 checks |
+| tests/ | model tests, unit benches, the bench's generated cases, the four-state, 1280x720 and release 1.0 comparison checks |
 | constraints/ | one SDC per mode and the flow's SDC |
 | flow/ | ORFS synthesis settings and the own stages from floorplan to GDS and views |
-| scripts/ | the floorplan, scan shift, outline, clock tree, views load, hold class and strict antenna checks, the IR feed points, the worst path report, cell count and pictures |
+| scripts/ | the floorplan, scan shift, outline, clock tree, views load and hold class checks, the duty, power and SRAM offset reports, the IR feed points, the worst path report, cell count and pictures |
 | signoff/ | the sign-off configuration, its locked limits, the open items, and in ir/ the configuration that `make ir-tm2` writes |
 | doc/ | specification, interface, integration notes, release note and the review table |
 | runs/ | the run table and a record of each run that decided something |
