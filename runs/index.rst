@@ -26,4 +26,7 @@ Run   Stage        CANDIDATES WNS (ns) TNS (ns)  Hold (ns) Overflow  DRC   Cell 
 13    sign-off     4          +0.056   0.000     +0.063    0         0     1,080,510       08-after-release.rst
 16    final        4          +0.155   0.000     +0.073    0         n/a   n/a             08-after-release.rst
 18    sign-off     4          +0.056   0.000     +0.063    0         0     1,080,510       08-after-release.rst
+19    final        4          +0.056   0.000     +0.051    0         n/a   1,080,508       09-power-recovery.rst
+20    placement    4          +0.034   0.000     n/a       n/a       n/a   n/a             09-power-recovery.rst
+22    final        4          -0.201   -4.352    +0.086    0         n/a   1,045,773       09-power-recovery.rst
 ===== ============ ========== ======== ========= ========= ========= ===== =============== ======================
