@@ -32,7 +32,7 @@ their commits; the repository has no tags.
 |---|---|---|---|
 | Core clock, setup | 8.333 ns at the slow corner, 5% OCV, 250 ps uncertainty | -0.201 ns in `func` on 35 of 15,114 endpoints (open) | run 22, `signoff --only slack` |
 | Hold | met at the fast corner, 50 ps uncertainty | +0.086 ns | run 22, `signoff --only slack` |
-| Power, workload | at most 37.5 mW at the typical corner (release 1.1 goal) | 24.15 mW (release 1.0: 46.91 mW) | run 22, `signoff --only power` |
+| Power, workload | at most 37.5 mW at the typical corner (release 1.1 goal) | 24.15 mW (release 1.0: 46.91 mW) | run 22, `signoff --only power`; run 23 |
 | Cell area | at most 1,080,510 um2 | 1,045,773 um2 | run 22 |
 | Throughput, sustained workload | 1000 pixels per kcycle | 1000 | bench `test=workload` |
 | Pixel latency without backpressure | at most 12 cycles | 11 | bench `test=workload` |
@@ -40,7 +40,7 @@ their commits; the repository has no tags.
 | Solver time per block | at most 450 cycles | 276 | bench `test=workload` |
 | Input holds | none | 0 cycles | bench `test=workload` |
 | Outline | 1.4 to 1 from 52% utilization | die 2,027.04 x 1,447.74 um, as release 1.0 | `make outline` |
-| Clock trees | means within 150 ps, skew at most 300 ps, insertion at most 2.4 ns slow and 1.2 ns fast, SRAMs 0 to 0.4 ns early | insertion `clk` 2.039 / 0.813 ns, `axil_clk` 2.016 / 0.814 ns (slow / fast, flow's final stage) | run 22 |
+| Clock trees | means within 150 ps, skew at most 300 ps, insertion at most 2.4 ns slow and 1.2 ns fast, SRAMs 0 to 0.4 ns early | `clk` skew 0.176 ns, `axil_clk` 0.048 ns; insertion `clk` 2.039 / 0.813 ns, `axil_clk` 2.016 / 0.814 ns (slow / fast); SRAMs 0.179 to 0.374 ns early (slow) | run 23, `make trees` on the final extraction |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.38% of branches (release 1.0: 99.4%) | `signoff --only coverage` on the final RTL |
 | Mutants | at least 29 of 30 and 16 of 20 (release 1.0) | 30 of 30, 16 of 20 on the new sign-off draw | `signoff --only mutants` on the final RTL |
 | Function against release 1.0 | every output every cycle, `m_axis_tdata` only while valid | 8 of 8 seeds, 24 million cycles | `make compare` |
@@ -73,8 +73,9 @@ for the gating work. The outline is release 1.0's, which
 * The IR drop is judged with the supply fed over every TopMetal1 strap; the
   chip's bumps and grid are not known (release 1.0, run 14, fed under a
   TopMetal2 grid, differed by 0.03 mV).
-* Hold cells at the SRAM inputs remain, set by the SRAM model's hold time at
-  the fast corner; the SRAMs' early clock covers part of it.
+* 214 of the 394 hold cells sit at SRAM inputs (557 of 743 in release 1.0),
+  set by the SRAM model's hold time at the fast corner; the SRAMs' early clock
+  covers part of it (run 23, `make hold-classes`).
 * Mutant survivors of the new draw: four, of which `dhz_recover.v:239` was
   not traced and the locked bench has no case for it (doc/plan.rst).
 * The equivalence check compares with `scan_en` and `test_mode` low and
