@@ -60,7 +60,9 @@ bench figures                           1000, 11, 2, 276   1000, 11, 2, 276
 ======================================= ================== ==================
 
 The bench figures are pixels per kcycle, latency, pass-through and solver
-cycles; the input holds none. The sign-off figures of the release run are in its record.
+cycles; the input holds none. The release run gave ``SIGNOFF OPEN dhz (not signed off): 27 passed; open:
+slack``, with every own check passing and its bad input failing; IR, DRC,
+LVS and the power and area goals passed.
 
 Open items
 ~~~~~~~~~~

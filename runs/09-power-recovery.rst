@@ -248,4 +248,55 @@ delay cell there, because none is on the path. No further ECO round was run:
 it would have left no time for the release run. The miss is listed in
 signoff/pending.
 
+Run 23: the release run of 1.1
+------------------------------
+
+``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of
+commit b391901, with its build folder linked to run 22's. Every flow stage
+was up to date by content, so the run went straight to the sign-off command
+and the own checks.
+
+The clock trees pass on the final extraction (09-trees_final.txt): ``clk``
+skew 0.176 ns at the slow corner (0.263 ns in release 1.0), the two trees'
+means 23 ps apart, and every SRAM inside its early-clock limits, 0.179 to
+0.374 ns before the registers at the slow corner and 0.071 to 0.153 ns at
+the fast one. The 394 hold cells sort as follows (09-hold_classes.txt):
+
+=========================== ============ ============
+Class                       Release 1.0  Run 23
+=========================== ============ ============
+SRAM inputs                 557          214
+between the clocks          80           112
+input and output ports      65           57
+scan                        34           11
+skew inside ``clk``         7            0
+total                       743          394
+=========================== ============ ============
+
+The SRAMs' early clock took 343 cells off their inputs. The crossing class
+grew, because the new gates' delays behind them move ``clk``'s registers
+against ``axil_clk``'s.
+
+The sign-off command gave::
+
+    PASS  drc          3 of 3 items passed, 4550 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF OPEN dhz (not signed off): 27 passed; open: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every group passed but ``slack``, whose setup miss (-0.201 ns, the figure of
+run 22) is the one row of signoff/pending: power 24.151 mW and cell area
+1,045,773 um2 against their goals, IR, DRC, LVS, routing, antennas, gate
+simulation on both netlists, equivalence, crossings, coverage and mutants.
+The lock group is not applicable in the clone, which has no lock folder
+beside it; ``signoff lock`` passes in the project checkout. The run recorded
+its figures in runs/signoff.csv, committed after it.
+
+Every own check passed, each with its bad input failing: ``xcheck``, ``hd``
+and ``hd-netlist`` (the 1280x720 pair, 1,843,200 pixels bit-exact on the RTL
+and on the final netlist), ``scan-sim``, ``outline``, ``trees``,
+``views-load``, ``hold-classes``, ``bench-w1c-bad`` and ``compare`` (8 of 8
+seeds; both faulty copies fail on 8 of 8).
+
+Not run in this session: a setup ECO round on the routed database, and the
+release bars (``signoff run --release``).
 

@@ -29,4 +29,5 @@ Run   Stage        CANDIDATES WNS (ns) TNS (ns)  Hold (ns) Overflow  DRC   Cell 
 19    final        4          +0.056   0.000     +0.051    0         n/a   1,080,508       09-power-recovery.rst
 20    placement    4          +0.034   0.000     n/a       n/a       n/a   n/a             09-power-recovery.rst
 22    final        4          -0.201   -4.352    +0.086    0         n/a   1,045,773       09-power-recovery.rst
+23    sign-off     4          -0.201   -4.292    +0.086    0         0     1,045,773       09-power-recovery.rst
 ===== ============ ========== ======== ========= ========= ========= ===== =============== ======================

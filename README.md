@@ -20,7 +20,9 @@ workload against 46.91 mW, with the function and every bench figure
 unchanged. Setup misses by 0.201 ns on 35 endpoints of one solver path, which
 signoff/pending lists, so the sign-off command cannot give SIGNOFF PASS. The
 release run is run 23, `make signoff` in a clean checkout of b391901
-(runs/09-power-recovery.rst). Its results are in the run record.
+(runs/09-power-recovery.rst). It gave `SIGNOFF OPEN dhz (not signed off): 27
+passed; open: slack`, and every own check passed with its bad input
+failing.
 
 Release 1.0 (commit cb8332e, run 12) was signed off with SIGNOFF PASS and
 stays buildable from that commit (doc/release.rst). Releases are named by
@@ -30,8 +32,8 @@ their commits; the repository has no tags.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.333 ns at the slow corner, 5% OCV, 250 ps uncertainty | -0.201 ns in `func` on 35 of 15,114 endpoints (open) | run 22, `signoff --only slack` |
-| Hold | met at the fast corner, 50 ps uncertainty | +0.086 ns | run 22, `signoff --only slack` |
+| Core clock, setup | 8.333 ns at the slow corner, 5% OCV, 250 ps uncertainty | -0.201 ns in `func` on 35 of 15,114 endpoints (open) | run 23, `signoff` |
+| Hold | met at the fast corner, 50 ps uncertainty | +0.086 ns | run 23, `signoff` |
 | Power, workload | at most 37.5 mW at the typical corner (release 1.1 goal) | 24.15 mW (release 1.0: 46.91 mW) | run 22, `signoff --only power`; run 23 |
 | Cell area | at most 1,080,510 um2 | 1,045,773 um2 | run 22 |
 | Throughput, sustained workload | 1000 pixels per kcycle | 1000 | bench `test=workload` |
@@ -68,8 +70,9 @@ for the gating work. The outline is release 1.0's, which
   from `eps_n` into `even_din` (35 endpoints, 4.29 ns in all). The
   launching gate's registers see the clock 0.23 ns after the capturing ones.
   No setup ECO round was run. It is listed in signoff/pending.
-* The cell count is about 54,600 logic cells against the 32,000 of the
-  plan's estimate, at the smallest candidate count that the limits allow.
+* The logic cell count was not counted again for release 1.1; the sign-off
+  size check passes (synthesis gives 110,870 cells with buffers and ties).
+  Release 1.0 had 54,653 logic cells against the plan's estimate of 32,000.
 * The IR drop is judged with the supply fed over every TopMetal1 strap; the
   chip's bumps and grid are not known (release 1.0, run 14, fed under a
   TopMetal2 grid, differed by 0.03 mV).
