@@ -1316,13 +1316,16 @@ The last two were traced by reading the RTL, and no proof or run backs them.
 The release 1.1 RTL gives the sign-off command another draw, because the
 gating changed the mutation sites. The locked bench catches 30 of 30 and 16
 of 20 of it. Two survivors are those of the table above at their new lines
-(``dhz_divider.v:107`` and ``emit`` without reset, now ``dhz_rowacc.v:354``).
-The third, ``dhz_solver_core.v:850`` with ``result_dest == D_MP`` stuck at 1
+(``dhz_divider.v:107`` and ``emit`` without reset, now ``dhz_rowacc.v:349``).
+The third, ``dhz_solver_core.v:844`` with ``result_dest == D_MP`` stuck at 1
 in the enable of mantissa d's gate, writes a wrong mantissa after its last
 reader, like the cofactor mutant above. The fourth,
 ``dhz_recover.v:239`` with the case item ``9'b000001???`` stuck at 1 in the
-leading-zero count, was not traced: no run or proof shows that the bench
-cannot reach it, and it stays open.
+leading-zero count, stays open against the locked bench. The recovery unit
+bench (``tests/unit/recovery``, floors 0, 1 and random values) fails on it:
+run by hand on a copy of the RTL with that case item matching every input, it
+gave 6,374 failed checks in ``tb_recover`` under Verilator and Icarus. Why
+the locked bench's cases with a floor of 0 do not show it was not traced.
 
 Other checks outside the sign-off command are a four-state reset simulation in
 Icarus (``make xcheck``), a scan shift simulation through every chain of the

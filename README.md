@@ -104,6 +104,7 @@ for the gating work. The outline is release 1.0's, which
 | `make ir-tm2` | the sign-off command's power and IR groups with the supply fed only where TopMetal2 lines 151.2 um apart cross the straps (writes signoff/ir/dhz.toml) |
 | `make worst-paths` | the ten worst setup and hold paths of the final database with their class (a report) |
 | `make bench`, `make unit` | the testbench runs, the unit benches |
+| `scripts/unit_timing.sh MODULE DIR FILE...` | one module synthesized alone with the flow's recipe and timed at the slow corner without wires, to rank RTL forms of a unit (a report) |
 
 Each flow stage saves a database in `build/flow` and is redone only when the
 content of its inputs changes. The layout depends on the thread count as
