@@ -52,9 +52,11 @@ their commits; the repository has no tags.
 
 ## RTL freeze and outline
 
-The RTL of release 1.1 is frozen at commit 8d53270, the last commit that
+The RTL of release 1.1 is frozen at commit f332847, the last commit that
 changed `rtl/`. The power report of release 1.0 lifted the freeze of 49e40c9
-for the gating work. The outline is release 1.0's, which
+for the gating work (frozen again at 8d53270), and the setup miss of run 28
+lifted that one for two timing changes of the same function: the solver's
+offset rounding (6ae0227) and the row accumulator's word add (f332847). The outline is release 1.0's, which
 `OUTLINE_CELL_AREA` in `flow/flow.mk` fixes:
 
 | Figure | Value |
