@@ -25,7 +25,7 @@ does not show these internal paths, so the chip's own timing cannot find a
 violation of this limit: check the pin skew explicitly.
 
 The mean insertion delay from each pin to the registers of release 1.1, from
-the final stage of run 27 on its final extraction (runs/10-setup-eco.rst),
+the final stage of run 34 on its final extraction (runs/11-rtl-timing.rst),
 is given below. Budget the chip's own tree against these figures. The SRAM
 clock pins are clocked early on purpose, 0 to 0.4 ns before the registers'
 mean at the slow corner (doc/plan.rst, Clock trees); that offset is inside
@@ -34,8 +34,8 @@ the block and needs nothing from the chip.
 ============== ============ ============
 Clock          Slow corner  Fast corner
 ============== ============ ============
-``clk``        2.040 ns     0.813 ns
-``axil_clk``   2.016 ns     0.814 ns
+``clk``        2.063 ns     0.821 ns
+``axil_clk``   2.051 ns     0.839 ns
 ============== ============ ============
 
 Release 1.0 had 2.103 and 2.158 ns at the slow corner and 0.844 and 0.882 ns
@@ -139,8 +139,8 @@ ring                        Metal5 and TopMetal1, 5.0 um wide, 2.0 um apart,
 
 On the bench's sustained workload (two 128x96 frames at 8.333 ns, a pixel
 accepted in 47% of the cycles, as in the 1280x720 stream at 60 frames a
-second) the block draws 24.15 mW at the typical corner in release 1.1 (run
-28), against 46.91 mW in release 1.0.
+second) the block draws 24.32 mW at the typical corner in release 1.1 (run
+35), against 46.91 mW in release 1.0.
 Idle blanking costs little: the pixel path, the transmission unit and the
 solver clock only while they hold work.
 

@@ -639,12 +639,35 @@ keeps its own launch paths above the target and its hold at the fast corner
 above 0.1 ns. The delay added to one leaf stays within 0.22 ns
 (``ECO_SKEW_LIMIT``), because the 300 ps skew limit above still holds for
 every register, and the solver's leaves lie up to 0.08 ns after the earliest
-register (run 23). The pads stop with the gate. The capturing leaves of
-``even_din`` (``u_solver.u_core.u_cg_offset``) take two pads each, the limit;
-the cofactor leaves one (runs/10-setup-eco.rst). Before that, the stage takes
-out chains of the earlier setup repair's own buffers on near-critical paths.
-Moving a launching register ahead of its leaf buffer was tried and dropped
-(try 3 there).
+register (run 23). The pads stop with the gate. On the layout of run 27 the
+capturing leaves of ``even_din`` (``u_solver.u_core.u_cg_offset``) took two
+pads each, the limit, and the cofactor leaves one (runs/10-setup-eco.rst); on
+the release layout, run 34, one leaf of ``u_rowacc.u_cg_work`` and one of
+``u_trans_unit.u_cg_front`` take one pad each (runs/11-rtl-timing.rst).
+Before that, the stage takes out chains of the earlier setup repair's own
+buffers on near-critical paths (none in run 34). Moving a launching register
+ahead of its leaf buffer was tried and dropped (try 3 of
+runs/10-setup-eco.rst).
+
+Timing in the RTL
+~~~~~~~~~~~~~~~~~
+
+Two forms in the RTL of release 1.1 follow from its layout's paths
+(runs/11-rtl-timing.rst):
+
+- The solver's offset register loads only with ``result_dest`` at ``D_OFF``,
+  so it rounds from the accumulator alone. The round-up term waits on the
+  sticky OR of 35 accumulator bits, so the floor and the floor plus one are
+  both clamped to 16 bits ahead of it, and the term only selects. The path
+  into the offset missed setup by 0.039 ns in run 28; synthesized alone it is
+  0.99 ns shorter.
+- The row accumulator adds a stored word in one 64-bit add, which synthesis
+  builds from the flow's Kogge-Stone carry map. The earlier carry select over
+  two halves, and one over four sections, synthesized into long carry chains,
+  which set the design's worst path once the solver's changed (run 30 and 31).
+
+A SAT miter proved each new form equal to the old one. ``scripts/unit_timing.sh``
+ranks such forms of one module in a minute, before any layout.
 
 Clock gating for power
 ----------------------

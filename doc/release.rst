@@ -8,12 +8,16 @@ its commit.
 Release 1.1
 -----------
 
-Release 1.1 is commit 630e778. It recovers power on the same outline, with
-the function and every bench figure of release 1.0. Its release run is run 28
-(runs/10-setup-eco.rst): ``make signoff FLOW_THREADS=8
-SIGNOFF_FLAGS=--record`` in a clean checkout of 630e778, on the build of run
-27, whose stages it found up to date by content. Run 23 (commit b391901,
-before the setup ECO) is recorded in runs/09-power-recovery.rst.
+Release 1.1 is commit ba5b58b. It recovers power on the same outline, with
+the function and every bench figure of release 1.0. Its release run is run 35
+(runs/11-rtl-timing.rst): ``make signoff FLOW_THREADS=8
+SIGNOFF_FLAGS=--record`` in a clean checkout of ba5b58b, on the build of run
+34, whose stages it found up to date by content. It gave ``SIGNOFF PASS``.
+The earlier candidates are recorded too: run 23 (commit b391901, before the
+setup ECO) in runs/09-power-recovery.rst, and run 28 (commit 630e778,
+``SIGNOFF OPEN`` with setup missed by 0.039 ns) in runs/10-setup-eco.rst.
+This note and the run records were committed after run 35 and change no
+input of the build.
 
 Changes since 1.0
 ~~~~~~~~~~~~~~~~~
@@ -23,8 +27,12 @@ Changes since 1.0
   term, and gates ``u_trans_unit`` and the solver by activity (doc/plan.rst,
   Clock gating for power). The kit gates went from 74 to 116, and the flops
   clocked in an average workload cycle from 4,399 to 1,689 of 6,952
-  (runs/09-duty-1.0.rst, runs/09-duty-1.1.rst). The RTL is frozen again at
-  commit 8d53270.
+  (runs/09-duty-1.0.rst, runs/09-duty-1.1.rst).
+- Two timing changes of the same function close setup (doc/plan.rst, Timing
+  in the RTL): the solver's offset register rounds from the accumulator
+  alone, with the round-up term only selecting between two clamped values,
+  and the row accumulator adds a stored word in one 64-bit add. The RTL is
+  frozen at commit f332847.
 - ``m_axis_tdata`` is defined only while ``m_axis_tvalid`` is high
   (doc/interface.rst). Every other output is as in release 1.0 in every
   cycle after reset, which ``make compare`` checks against the release 1.0
@@ -39,10 +47,11 @@ Changes since 1.0
 - A setup ECO on the routed database takes out chains of the earlier setup
   repair's buffers on near-critical paths and delays the leaves of failing
   capture registers by pads within the trees' skew room (doc/plan.rst,
-  Useful skew in the ECO): setup from -0.201 ns to -0.039 ns.
+  Useful skew in the ECO): on run 22's layout setup went from -0.201 ns to
+  -0.039 ns; on the release layout it found no chain and padded two leaves.
 - New own checks: ``make compare`` and ``compare-bad``. ``make
   antenna-strict`` is gone. New reports: ``make duty``, ``make
-  power-table``, ``make macro-offset``.
+  power-table``, ``make macro-offset``, ``scripts/unit_timing.sh``.
 - The sign-off configuration holds the power goal (at most 37.5 mW) and the
   cell area goal (at most 1,080,510 um2), and leaves three hold branches
   that the gates make unreachable out of the coverage.
@@ -53,36 +62,35 @@ Results
 ======================================= ================== ==================
 Figure                                  Release 1.0        Release 1.1
 ======================================= ================== ==================
-power, workload, typical corner         46.91 mW           24.15 mW
-cell area                               1,080,510 um2      1,045,490 um2
-setup, ``func``, slow                   +0.056 ns          -0.039 ns (open)
-hold, fast                              +0.063 ns          +0.086 ns
-hold cells                              743                393
-mean insertion, ``clk``, slow / fast    2.103 / 0.844 ns   2.040 / 0.813 ns
+power, workload, typical corner         46.91 mW           24.32 mW
+cell area                               1,080,510 um2      1.0477e6 um2
+setup, ``func``, slow                   +0.056 ns          +0.154 ns
+hold, fast                              +0.063 ns          +0.091 ns
+hold cells                              743                413
+mean insertion, ``clk``, slow / fast    2.103 / 0.844 ns   2.063 / 0.821 ns
 coverage, lines / branches              99.7% / 99.4%      99.7% / 99.38%
 mutants, sign-off draw                  29 of 30, 16 of 20 30 of 30, 16 of 20
 bench figures                           1000, 11, 2, 276   1000, 11, 2, 276
 ======================================= ================== ==================
 
 The bench figures are pixels per kcycle, latency, pass-through and solver
-cycles; the input holds none. The release run gave ``SIGNOFF OPEN dhz (not signed off): 27 passed; open:
-slack``, with every own check passing and its bad input failing; IR, DRC,
+cycles; the input holds none. The release run gave ``SIGNOFF PASS dhz: 28
+passed``, with every own check passing and its bad input failing; IR, DRC,
 LVS and the power and area goals passed.
 
 Open items
 ~~~~~~~~~~
 
-- Setup misses by 0.039 ns on 13 endpoints (0.316 ns in all) of the
-  solver's compare cone from ``eps_n[1]`` into ``even_din``. The useful skew
-  at the capturing leaves is at the room that the trees' 0.3 ns skew limit
-  leaves (skew 0.281 ns), and the cone's cells have no larger size. It is
-  listed in signoff/pending, so release 1.1 is not signed off.
+Nothing fails, and signoff/pending is gone. These stay open:
+
 - The release bars (``signoff --release``) were not run.
 - The branch coverage is 99.38% against 99.4%: the five uncovered branches
   are those of release 1.0, and the gating removed points from the total.
 - Mutant survivor ``dhz_recover.v:239`` (a case item of the leading-zero
-  count stuck at 1) of the new draw was not traced, and the locked bench has
-  no case for it.
+  count stuck at 1): the recovery unit bench fails on it, the locked bench
+  does not, and why its cases with a floor of 0 miss it was not traced.
+- The flat synthesis maps a unit differently when other RTL changes (run
+  30); a later RTL change needs a layout before its timing is known.
 - The release 1.0 items below on cell count, IR feed, SRAM hold cells and
   equivalence still stand.
 

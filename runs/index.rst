@@ -35,4 +35,9 @@ Run   Stage        CANDIDATES WNS (ns) TNS (ns)  Hold (ns) Overflow  DRC   Cell 
 26    final        4          -0.107   -2.079    +0.086    0         n/a   n/a             10-setup-eco.rst
 27    final        4          -0.039   -0.373    +0.086    0         n/a   n/a             10-setup-eco.rst
 28    sign-off     4          -0.039   -0.316    +0.086    0         0     1,045,490       10-setup-eco.rst
+29    global route 4          -0.427   -18.079   n/a       n/a       n/a   n/a             11-rtl-timing.rst
+30    global route 4          -1.569   n/a       n/a       n/a       n/a   n/a             11-rtl-timing.rst
+31    clock tree   4          -1.813   -23.834   n/a       n/a       n/a   n/a             11-rtl-timing.rst
+34    final        4          +0.045   0.000     +0.080    0         n/a   n/a             11-rtl-timing.rst
+35    sign-off     4          +0.154   0.000     +0.091    0         0     1.0477e+06      11-rtl-timing.rst
 ===== ============ ========== ======== ========= ========= ========= ===== =============== ======================

@@ -5,16 +5,16 @@ dhz,bench_latency_cycles,11
 dhz,bench_passthrough_cycles,2
 dhz,bench_pixels_per_kcycle,1000
 dhz,bench_solver_cycles,276
-dhz,cell_area_um2,1.04549e+06
+dhz,cell_area_um2,1.0477e+06
 dhz,core_area_um2,2.74979e+06
 dhz,die_area_um2,2.93463e+06
-dhz,excepted_endpoints,1960
+dhz,excepted_endpoints,1954
 dhz,exceptions,10
-dhz,hold_slack_ns,0.08611
+dhz,hold_slack_ns,0.090548
 dhz,max_delays_ns,48.333
 dhz,period_ns,8.333
-dhz,power_mw,24.1469
-dhz,setup_slack_ns,-0.038973
-dhz,synth_cells,110874
-dhz,timed_endpoints,31432
-dhz,wire_length_um,3.17583e+06
+dhz,power_mw,24.32
+dhz,setup_slack_ns,0.154041
+dhz,synth_cells,111753
+dhz,timed_endpoints,31495
+dhz,wire_length_um,3.26787e+06

@@ -8,22 +8,21 @@ it goes to the video DMA. It is hardened as one flat IHP SG13G2 block with a
 120 MHz core clock, five SRAM macros and a register interface on a 60 MHz
 clock.
 
-![Routed design](runs/10-routed.png)
+![Routed design](runs/11-routed.png)
 
-The routed database of release 1.1 (run 27): standard cells in blue, the
+The routed database of release 1.1 (run 34): standard cells in blue, the
 clock gates, leaf buffers and tree in orange, the five SRAM macros in grey,
 pins in red.
 
-**Status: release 1.1, not signed off.** Release 1.1 (commit 630e778)
-recovers power on the release 1.0 outline: 24.15 mW on the sustained
-workload against 46.91 mW, with the function and every bench figure
-unchanged. Setup misses by 0.039 ns on 13 endpoints of one solver path, which
-signoff/pending lists, so the sign-off command cannot give SIGNOFF PASS. A
-setup ECO on the routed database (buffer chains out, useful skew at the
-capturing leaves) took the miss from 0.201 ns to 0.039 ns
-(runs/10-setup-eco.rst). The release run is run 28, `make signoff` in a clean
-checkout of 630e778. It gave `SIGNOFF OPEN dhz (not signed off): 27 passed;
-open: slack`, and every own check passed with its bad input failing.
+**Status: release 1.1, signed off.** Release 1.1 (commit ba5b58b) recovers
+power on the release 1.0 outline: 24.32 mW on the sustained workload against
+46.91 mW, with the function and every bench figure unchanged. The release
+run is run 35, `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record` in a
+clean checkout of ba5b58b. It gave `SIGNOFF PASS dhz: 28 passed`, and every
+own check passed with its bad input failing (runs/11-rtl-timing.rst).
+The setup miss of the earlier 1.1 candidate (630e778, run 28: -0.039 ns) was
+closed in the RTL, with the same function: the solver's offset rounding and
+the row accumulator's word add (doc/plan.rst, Timing in the RTL).
 
 Release 1.0 (commit cb8332e, run 12) was signed off with SIGNOFF PASS and
 stays buildable from that commit (doc/release.rst). Releases are named by
@@ -33,20 +32,20 @@ their commits; the repository has no tags.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.333 ns at the slow corner, 5% OCV, 250 ps uncertainty | -0.039 ns in `func` on 13 of 15,114 endpoints, 0.316 ns in all (open; -0.201 ns before the setup ECO) | run 28, `signoff` |
-| Hold | met at the fast corner, 50 ps uncertainty | +0.086 ns | run 28, `signoff` |
-| Power, workload | at most 37.5 mW at the typical corner (release 1.1 goal) | 24.15 mW (release 1.0: 46.91 mW) | run 28, `signoff` |
-| Cell area | at most 1,080,510 um2 | 1,045,490 um2 | run 28, `signoff` |
+| Core clock, setup | 8.333 ns at the slow corner, 5% OCV, 250 ps uncertainty | +0.154 ns in `func`, +3.936 ns in `shift` | run 35, `signoff` |
+| Hold | met at the fast corner, 50 ps uncertainty | +0.091 ns in `func`, +0.092 ns in `shift` | run 35, `signoff` |
+| Power, workload | at most 37.5 mW at the typical corner (release 1.1 goal) | 24.32 mW (release 1.0: 46.91 mW) | run 35, `signoff` |
+| Cell area | at most 1,080,510 um2 | 1.0477e6 um2 | run 35, `signoff` |
 | Throughput, sustained workload | 1000 pixels per kcycle | 1000 | bench `test=workload` |
 | Pixel latency without backpressure | at most 12 cycles | 11 | bench `test=workload` |
 | Pass-through latency | exactly 2 cycles | 2 | bench `test=workload` |
 | Solver time per block | at most 450 cycles | 276 | bench `test=workload` |
 | Input holds | none | 0 cycles | bench `test=workload` |
 | Outline | 1.4 to 1 from 52% utilization | die 2,027.04 x 1,447.74 um, as release 1.0 | `make outline` |
-| Clock trees | means within 150 ps, skew at most 300 ps, insertion at most 2.4 ns slow and 1.2 ns fast, SRAMs 0 to 0.4 ns early | `clk` skew 0.281 ns (with the ECO's useful skew), `axil_clk` 0.048 ns; insertion `clk` 2.040 / 0.813 ns, `axil_clk` 2.016 / 0.814 ns (slow / fast); SRAMs 0.180 to 0.375 ns early (slow) | run 28, `make trees` on the final extraction |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.38% of branches (release 1.0: 99.4%) | `signoff --only coverage` on the final RTL |
-| Mutants | at least 29 of 30 and 16 of 20 (release 1.0) | 30 of 30, 16 of 20 on the new sign-off draw | `signoff --only mutants` on the final RTL |
-| Function against release 1.0 | every output every cycle, `m_axis_tdata` only while valid | 8 of 8 seeds, 24 million cycles | `make compare` |
+| Clock trees | means within 150 ps, skew at most 300 ps, insertion at most 2.4 ns slow and 1.2 ns fast, SRAMs 0 to 0.4 ns early | `clk` skew 0.243 ns (with the ECO's useful skew), `axil_clk` 0.037 ns; insertion `clk` 2.063 / 0.821 ns, `axil_clk` 2.051 / 0.839 ns (slow / fast); SRAMs 0.155 to 0.340 ns early (slow) | run 35, `make trees` on the final extraction |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.38% of branches (release 1.0: 99.4%) | run 35, `signoff` |
+| Mutants | at least 29 of 30 and 16 of 20 (release 1.0) | 30 of 30, 16 of 20 on the sign-off draw | run 35, `signoff` |
+| Function against release 1.0 | every output every cycle, `m_axis_tdata` only while valid | 8 of 8 seeds, 24 million cycles | run 35, `make compare` |
 
 
 
@@ -69,27 +68,27 @@ offset rounding (6ae0227) and the row accumulator's word add (f332847). The outl
 
 ## Open
 
-* Setup misses by 0.039 ns at the slow corner on the solver's compare cone
-  from `eps_n[1]` into `even_din` (13 endpoints, 0.316 ns in all). The
-  capturing leaves already carry the useful skew that the clock trees' 0.3 ns
-  skew limit leaves (skew 0.281 ns), and the cone's cells have no larger size
-  in the kit. The rest needs the cone restructured in the RTL, or the layout
-  redone from the tree stage with the buffer chains avoided where they arise.
-  It is listed in signoff/pending.
-* The setup repair of the earlier stages strings `rebuffer*` buffers in
-  chains (25 on near-critical paths in run 22); the ECO takes them out, but
-  the stage that makes them was not changed.
+* The setup repair of the earlier stages can string `rebuffer*` buffers in
+  chains (25 on near-critical paths in run 22, none in run 34); the ECO
+  takes them out, but the stage that makes them was not changed.
+* The flat synthesis maps a unit differently when other RTL changes: the
+  solver change alone moved the worst path into the row accumulator (run 30,
+  -1.8 ns after the tree). `scripts/unit_timing.sh` ranks RTL forms of one
+  unit, but only a layout shows the design's worst path.
+* The release bars (`signoff --release`) were not run.
 * The logic cell count was not counted again for release 1.1; the sign-off
-  size check passes (synthesis gives 110,870 cells with buffers and ties).
-  Release 1.0 had 54,653 logic cells against the plan's estimate of 32,000.
+  size check passes (synthesis gives 111,753 cells with buffers and ties,
+  run 35). Release 1.0 had 54,653 logic cells against the plan's estimate of
+  32,000.
 * The IR drop is judged with the supply fed over every TopMetal1 strap; the
   chip's bumps and grid are not known (release 1.0, run 14, fed under a
   TopMetal2 grid, differed by 0.03 mV).
-* 211 of the 393 hold cells sit at SRAM inputs (557 of 743 in release 1.0),
+* 221 of the 413 hold cells sit at SRAM inputs (557 of 743 in release 1.0),
   set by the SRAM model's hold time at the fast corner; the SRAMs' early clock
-  covers part of it (run 28, `make hold-classes`).
-* Mutant survivors of the new draw: four, of which `dhz_recover.v:239` was
-  not traced and the locked bench has no case for it (doc/plan.rst).
+  covers part of it (run 35, `make hold-classes`).
+* Mutant survivors of the draw: four. `dhz_recover.v:239` is caught by the
+  recovery unit bench but not by the locked bench; why its cases with a
+  floor of 0 miss it was not traced (doc/plan.rst).
 * The equivalence check compares with `scan_en` and `test_mode` low and
   leaves the `scan_out` bits out; the scan path is covered by `scan-sim`.
 
