@@ -92,7 +92,9 @@ Nothing fails, and signoff/pending is gone. These stay open:
 - The flat synthesis maps a unit differently when other RTL changes (run
   30); a later RTL change needs a layout before its timing is known.
 - The release 1.0 items below on cell count, IR feed, SRAM hold cells and
-  equivalence still stand.
+  equivalence still stand. Release 1.1 has 54,192 logic cells without
+  buffers and ties (``scripts/count_cells.py`` on run 34's synthesized
+  netlist).
 
 Building release 1.0
 ~~~~~~~~~~~~~~~~~~~~

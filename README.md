@@ -76,10 +76,10 @@ offset rounding (6ae0227) and the row accumulator's word add (f332847). The outl
   -1.8 ns after the tree). `scripts/unit_timing.sh` ranks RTL forms of one
   unit, but only a layout shows the design's worst path.
 * The release bars (`signoff --release`) were not run.
-* The logic cell count was not counted again for release 1.1; the sign-off
-  size check passes (synthesis gives 111,753 cells with buffers and ties,
-  run 35). Release 1.0 had 54,653 logic cells against the plan's estimate of
-  32,000.
+* Logic cells: 54,192 without buffers and ties in release 1.1
+  (`scripts/count_cells.py` on run 34's synthesized netlist; 111,753 with
+  them), against 54,653 in release 1.0 and the plan's estimate of 32,000. The
+  sign-off size check passes.
 * The IR drop is judged with the supply fed over every TopMetal1 strap; the
   chip's bumps and grid are not known (release 1.0, run 14, fed under a
   TopMetal2 grid, differed by 0.03 mV).
