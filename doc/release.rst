@@ -83,7 +83,10 @@ Open items
 
 Nothing fails, and signoff/pending is gone. These stay open:
 
-- The release bars (``signoff --release``) were not run.
+- The release bars (``signoff run --release``, run 36) passed on run 35's
+  build: ``SIGNOFF PASS dhz: 29 passed``, with runs/signoff.csv compared. Its
+  clone had no locked folder beside it, so the lock group had nothing to
+  compare there; ``signoff lock`` passes in the project folder.
 - The branch coverage is 99.38% against 99.4%: the five uncovered branches
   are those of release 1.0, and the gating removed points from the total.
 - Mutant survivor ``dhz_recover.v:239`` (a case item of the leading-zero

@@ -144,3 +144,14 @@ netlist), ``scan-sim``, ``outline``, ``trees`` (runs/11-trees_final.txt:
 ``views-load``, ``hold-classes`` (runs/11-hold_classes.txt: 413 hold cells,
 221 of them at SRAM inputs), ``bench-w1c-bad`` and ``compare`` (the RTL of
 f332847 against release 1.0, 8 seeds of 3,000,000 cycles).
+
+Run 36: the release bars
+------------------------
+
+``signoff run signoff/dhz.toml --release -j 8`` in the clone of run 35 at
+commit 42113ad (records and notes only since ba5b58b), on the same build. It
+gave ``SIGNOFF PASS dhz: 29 passed; not applicable: lock, frozen, rebuilt,
+levels, faults``, with the same setup, hold and power figures, and ``record``
+passed (21 of 21 items: runs/signoff.csv as run 35 wrote it). The clone has no
+locked folder beside it, so ``lock`` had nothing to compare; ``signoff lock``
+in the project folder gave ``LOCK PASS``.

@@ -40,4 +40,5 @@ Run   Stage        CANDIDATES WNS (ns) TNS (ns)  Hold (ns) Overflow  DRC   Cell 
 31    clock tree   4          -1.813   -23.834   n/a       n/a       n/a   n/a             11-rtl-timing.rst
 34    final        4          +0.045   0.000     +0.080    0         n/a   n/a             11-rtl-timing.rst
 35    sign-off     4          +0.154   0.000     +0.091    0         0     1.0477e+06      11-rtl-timing.rst
+36    sign-off     4          +0.154   0.000     +0.091    0         0     1.0477e+06      11-rtl-timing.rst
 ===== ============ ========== ======== ========= ========= ========= ===== =============== ======================

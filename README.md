@@ -75,7 +75,10 @@ offset rounding (6ae0227) and the row accumulator's word add (f332847). The outl
   solver change alone moved the worst path into the row accumulator (run 30,
   -1.8 ns after the tree). `scripts/unit_timing.sh` ranks RTL forms of one
   unit, but only a layout shows the design's worst path.
-* The release bars (`signoff --release`) were not run.
+* The release bars passed (run 36: `signoff run --release` on run 35's
+  build and commit, `SIGNOFF PASS dhz: 29 passed`, its record of
+  runs/signoff.csv compared), in a clone without the locked folder, so its
+  lock group had nothing to compare; `signoff lock` passes in the project.
 * Logic cells: 54,192 without buffers and ties in release 1.1
   (`scripts/count_cells.py` on run 34's synthesized netlist; 111,753 with
   them), against 54,653 in release 1.0 and the plan's estimate of 32,000. The
