@@ -12,6 +12,9 @@ all: place
 # flow stages: synth, floorplan, scan, pdn, place, stitch, cts, grt, drt, final, gds, views
 include flow/flow.mk
 
+# release 1.2: the bypass ECO on release 1.1's final database
+include eco/eco.mk
+
 # own checks: four-state reset simulation, the 1280x720 frame pair on the RTL and on the final netlist, scan shift,
 # outline, clock trees, the hand-off views in a parent, hold repair classes, the write 1 to clear edge and the
 # comparison with release 1.0

@@ -231,3 +231,76 @@ RL-3  low      ``make antenna-strict`` re-ran the kit's     The strict reading i
                own check beside the sign-off command's      command, and an antenna risk is fixed in the runs/08-after-release.rst as history.
                antenna group, which it second-guessed.      layout.
 ===== ======== ============================================ ============================================ ===========================================
+
+Findings on release 1.1
+-----------------------
+
+These came from the records, scripts, trees and hold-class excerpts, layout
+picture and README of release 1.1 (commit ``ba5b58b``, runs 34 to 36).
+
+===== ======== ============================================ ============================================ ===========================================
+ID    Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ ===========================================
+R11-1 low      The release run of 1.1 (run 35) was made in  A release run is made in a checkout with the The release run of 1.2 (runs/12-bypass-
+               a clone with no locked folder beside it, so  locked folder beside it, so that its own     eco.rst), whose verdict lists ``lock`` as
+               its verdict left ``lock`` not applicable and verdict includes ``lock``.                   passed.
+               the lock comparison came from a separate
+               ``signoff lock``.
+R11-2 medium   The mutant at ``dhz_recover.v:239`` (the     The patched bench of release 1.2 gains the   A mutated copy of the patched RTL fails
+               floor's ``count_zeros`` item for five        case ``low_floor`` (run ``aborted``, then    ``low_floor`` at pixel 4096 and passes
+               leading zeros stuck at 1) survives the top-  ``low_floor``): pixels under floors of 5, 3  every other run; the unmutated RTL passes.
+               level bench. The recovery unit bench catches and 0, whose normal forms have 6 to 8        The sign-off draw of ``dhz_bypass`` is in
+               it, but the sign-off draw judges the top-    leading zeros.                               runs/12-bypass-eco.rst.
+               level bench only.
+R11-3 low      Releases 1.0 and 1.1 hold no spare cells, so None in release 1.2, which changes base      Not covered. Release 1.2 is a base-layer
+               any change after tape-out needs new base     layers under the frozen placement. Spare     ECO, and doc/release.rst says so.
+               layers.                                      cells are a separate job.
+===== ======== ============================================ ============================================ ===========================================
+
+Findings on the release 1.2 ECO plan
+------------------------------------
+
+These came from a reading of the release 1.2 plan with the requirements and
+release 1.1. The bypass arithmetic (with t12 at 4096 the restore adds I - A to
+A and returns I) and the parity selection of frames back to back were worked
+through and gave no finding.
+
+===== ======== ============================================ ============================================ ===========================================
+ID    Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ ===========================================
+EC-1  high     The ``collisions`` case writes 0xFFFFFFFF to The patched bench accepts version 0x02, and  The patched bench on the patched RTL and on
+               0x02C as an unused address and expects 0,    ``collisions`` probes 0x044 and tests        both netlists (``signoff`` bench and
+               which on the patched RTL sets BYPASS for the BYPASS. ``make compare-eco`` runs the        gatesim of ``dhz_bypass``), and ``make
+               rest of the run. Every run checks the ID     patched RTL against release 1.1 with bit 0   compare-eco`` and ``compare-eco-bad``.
+               against version 0x01, and ``make compare``   of every 0x02C write cleared and the ID
+               reads ID and writes random addresses. A      version and BYPASS read bits masked.
+               configuration that kept ``design.json``      ``signoff/dhz_bypass.toml`` names
+               would run release 1.1's RTL and bench        ``eco/design.json``, which names the patched
+               against the ECO's netlist.                   RTL, bench, model and cases under
+                                                            ``build/eco/src``.
+EC-2  high     A diff of the two flat syntheses lists       The change is found register by register:    ``signoff`` equivalence of the ECO's
+               nearly every gate, because names are         three new registers and five whose next      netlist with the patched synthesis, and the
+               numbered across the netlist, the version     state changes (``s_axil_rdata`` bits 0, 8    ECO's ``frozen`` figures against its goals
+               constant folds into the read logic and the   and 9, ``c4_half_up`` bits 13 and 23). Each  (runs/12-bypass-eco.rst).
+               routed database has lost the synthesized     cone is written by hand in
+               buffers and gained repair, clone, scan and   ``flow/eco_bypass.tcl`` from registers and
+               hold cells.                                  ports found by name. The goals come from
+                                                            these cones (plan.rst, Release 1.2 ECO).
+EC-3  medium   The ``frozen`` placement check counts every  The ECO removes and resizes no logic cell.   ``signoff`` ``frozen`` on the ECO's
+               removed start cell, and a resized cell       The fill cells that it takes out from under  database.
+               cannot legalize in place with every start    the new cells are listed under ``except``
+               cell locked, so listing only new sinks and   with the new flops, and the goals count
+               fill fails on the first removed gate or      cells removed and moved.
+               upsized driver.
+EC-4  medium   Each gate clone drives at most 8 registers,  Each new flop is clocked from the leaf of    ``make eco-own-checks`` (clock trees on the
+               and some leaves of the bank gates already    its own gate nearest to its reader that has  ECO's database) and ``signoff``
+               hold 8. A new bank bit on such a leaf breaks fewer than 8 loads, and is placed in the     ``electrical`` (fanout) and ``clocks`` of
+               the fanout limit, and a new clone changes    nearest free sites to that leaf's registers. ``dhz_bypass``.
+               the frozen clock tree.                       No clone is added.
+EC-5  medium   BYPASS in the register file is on            Each new flop joins a chain of its own       ``make eco-own-checks`` (scan shift through
+               ``axil_clk``, whose only chain holds the 126 clock, ahead of a flop within 250 um in the  every chain at its new length on the ECO's
+               register-file flops. Two new ``clk`` bits    shortest such chain. The database's recorded final netlist) and ``signoff``
+               push a chain past the plan's recorded        maximum is raised to the new longest chain,  ``crossings`` of ``dhz_bypass``.
+               maximum of 964.                              and the chain report is traced from the
+                                                            ECO's database.
+===== ======== ============================================ ============================================ ===========================================

@@ -88,7 +88,8 @@ HOLD_COUNT; a register reset leaves them.
 ======== =============== ====== ==================================================
 Offset   Name            Access Fields
 ======== =============== ====== ==================================================
-0x000    ID              RO     31:16 0x4448, 15:8 version 0x01, 7:0 ``CANDIDATES``
+0x000    ID              RO     31:16 0x4448, 15:8 version 0x02 (0x01 in release
+                                1.1), 7:0 ``CANDIDATES``
 0x004    CONTROL         WO     0 RESTART: the next frame is a first frame
 0x008    STATUS          mixed  0 COEF_VALID (RO), 8 SOF_EARLY, 9 LINE_SHORT,
                                 10 LINE_LONG, 11 NO_FRAME (sticky, write 1 to
@@ -103,6 +104,8 @@ Offset   Name            Access Fields
 0x024    LOSS_WEIGHT     RW     7:0 clipping penalty, default 128
 0x028    REGULARIZATION  RW     15:0 added to the covariance diagonal, in squared
                                 pixel levels, default 64
+0x02C    BYPASS          RW     0 frame leaves unrestored, default 0 (from release
+                                1.2)
 0x030    SOLVER_MAX      RO     15:0 the most cycles that one block solve took
                                 since the core reset
 0x034    HOLD_COUNT      RO     31:0 cycles in which a hold kept the input back
@@ -116,10 +119,29 @@ limited to 32 to 720 the same way. Bits outside a field are ignored, and
 COEF_VALID is 1 while the frame most recently started is restored with
 computed coefficients, and 0 after a core reset and during a first frame.
 
-Settings (WIDTH to REGULARIZATION) take effect at the next start of frame.
+Settings (WIDTH to BYPASS) take effect at the next start of frame.
 The core copies them when it accepts a start-of-frame pixel, so a frame keeps
 the values that it started with, and so do its last block rows, which are
 solved after the next frame has begun.
+
+Bypass
+~~~~~~
+
+Release 1.2 adds BYPASS. A frame that starts with BYPASS at 1 leaves the block
+unrestored: every pixel leaves with exactly its input color, its ``tuser`` and
+``tlast``, after the same latency and under the same flow control and holds as
+a restored pixel. The statistics, transmission, solver and both memories of
+coefficients and history run as in a restored frame, so the first restored
+frame after a bypassed one uses the coefficients that it would have used, and
+COEF_VALID keeps its meaning. Because BYPASS is copied at the start-of-frame
+pixel like the other settings, a frame is bypassed whole or not at all, and
+frames back to back switch at their first pixel. A register reset returns
+BYPASS to 0 for the next frame.
+
+The block bypasses a frame by limiting each pixel's transmission to exactly
+1.0, for which the restore returns the input color for every airlight. Apart
+from BYPASS and the ID version, every port and register behaves as in release
+1.1 in every cycle, ``m_axis_tdata`` while ``m_axis_tvalid`` is low aside.
 
 AXI4-Lite
 ~~~~~~~~~

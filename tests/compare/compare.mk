@@ -1,9 +1,9 @@
-# Lockstep comparison against release 1.0
+# Lockstep comparison against a release
 
 COMPARE_BUILD ?= build/compare
 COMPARE_THREADS ?= 4
 
-.PHONY: compare compare-bad
+.PHONY: compare compare-bad compare-eco compare-eco-bad
 
 compare:
 	COMPARE_BUILD=$(COMPARE_BUILD) COMPARE_THREADS=$(COMPARE_THREADS) bash tests/compare/run.sh
@@ -11,3 +11,15 @@ compare:
 # every bad copy must fail the compare
 compare-bad:
 	COMPARE_BUILD=$(COMPARE_BUILD) COMPARE_THREADS=$(COMPARE_THREADS) bash tests/compare/run.sh --bad
+
+# the patched RTL of release 1.2 against release 1.1
+COMPARE_ECO_BUILD ?= build/compare-eco
+COMPARE_ECO_RTL ?= build/eco/src/rtl
+
+compare-eco:
+	COMPARE_BUILD=$(COMPARE_ECO_BUILD) COMPARE_RTL=$(COMPARE_ECO_RTL) COMPARE_THREADS=$(COMPARE_THREADS) \
+	    bash tests/compare/run.sh --eco
+
+compare-eco-bad:
+	COMPARE_BUILD=$(COMPARE_ECO_BUILD) COMPARE_RTL=$(COMPARE_ECO_RTL) COMPARE_THREADS=$(COMPARE_THREADS) \
+	    bash tests/compare/run.sh --eco --bad

@@ -1,4 +1,4 @@
-// Lockstep comparison against release 1.0
+// Lockstep comparison against a release
 `timescale 1ns/1ps
 
 // port list of one copy, outputs on its own wires
@@ -95,6 +95,11 @@ module compare_tb;
     localparam logic [11:0] REG_SOLVER_MAX = 12'h030;
     localparam logic [11:0] REG_HOLD_COUNT = 12'h034;
 
+    // fields new in release 1.2
+    localparam logic [11:0] REG_BYPASS = 12'h02C;
+    localparam logic [31:0] ID_VERSION = 32'h0000FF00;
+    localparam logic [31:0] BYPASS_BIT = 32'h00000001;
+
     // frame faults
     localparam int FAULT_NONE = 0;
     localparam int FAULT_SHORT_LINE = 1;
@@ -161,6 +166,17 @@ module compare_tb;
     longint      register_resets;
     longint      frame_faults;
     longint      input_gaps;
+
+    // release options, and the read that s_axil_rdata holds
+    string       reference;
+    bit          bypass_clear;
+    bit          mask_new_fields;
+    bit          read_known;
+    logic [11:0] read_address;
+    logic [31:0] read_mask;
+    longint      id_reads;
+    longint      bypass_reads;
+    longint      bypass_writes;
     longint      next_core_reset;
     longint      next_register_reset;
     longint      reset_spacing;
@@ -244,10 +260,13 @@ module compare_tb;
     function automatic void compare_port(input string name, input logic [63:0] expected, input logic [63:0] actual);
         if (!mismatch && expected !== actual) begin
             mismatch = 1;
-            $display("COMPARE FAIL first mismatch at %0t ns, clk cycle %0d: %s is %0h in release 1.0 and %0h in the design under test",
-                     $realtime, cycle, name, expected, actual);
+            $display("COMPARE FAIL first mismatch at %0t ns, clk cycle %0d: %s is %0h in release %s and %0h in the design under test",
+                     $realtime, cycle, name, expected, reference, actual);
             $display("COMPARE FAIL state: rst_n %0d, axil_rst_n %0d, m_axis_tvalid %0d, m_axis_tready %0d, s_axis_tvalid %0d, s_axis_tready %0d, frames %0d, pixels in %0d, pixels out %0d",
                      rst_n, axil_rst_n, ref_m_axis_tvalid, m_axis_tready, s_axis_tvalid, ref_s_axis_tready, frames, pixels_in, pixels_out);
+            if (read_known) begin
+                $display("COMPARE FAIL s_axil_rdata holds the read of %03h, masked bits %08h", read_address, read_mask);
+            end
         end
     endfunction
 
@@ -267,7 +286,9 @@ module compare_tb;
         compare_port("s_axil_bresp", 64'(ref_s_axil_bresp), 64'(dut_s_axil_bresp));
         compare_port("s_axil_bvalid", 64'(ref_s_axil_bvalid), 64'(dut_s_axil_bvalid));
         compare_port("s_axil_arready", 64'(ref_s_axil_arready), 64'(dut_s_axil_arready));
-        compare_port("s_axil_rdata", 64'(ref_s_axil_rdata), 64'(dut_s_axil_rdata));
+        if (((ref_s_axil_rdata ^ dut_s_axil_rdata) & ~read_mask) !== '0) begin
+            compare_port("s_axil_rdata", 64'(ref_s_axil_rdata), 64'(dut_s_axil_rdata));
+        end
         compare_port("s_axil_rresp", 64'(ref_s_axil_rresp), 64'(dut_s_axil_rresp));
         compare_port("s_axil_rvalid", 64'(ref_s_axil_rvalid), 64'(dut_s_axil_rvalid));
         compare_port("raw_out_data", ref_raw_out_data, dut_raw_out_data);
@@ -324,6 +345,12 @@ module compare_tb;
             if (b_fire) begin
                 writes = writes + 1;
             end
+            if (ar_fire) begin
+                note_read();
+            end
+            if (aw_fire) begin
+                note_write();
+            end
         end
 
         if (cycle % PROGRESS_STEP == 0) begin
@@ -334,6 +361,32 @@ module compare_tb;
         end
     end
 
+    // The register file loads s_axil_rdata when it accepts a read and holds
+    // it until the next one, through register resets, so the mask follows
+    // the address of the read accepted last.
+    function automatic void note_read();
+        read_known = 1'b1;
+        read_address = s_axil_araddr;
+        read_mask = '0;
+        if (s_axil_araddr[11:2] == REG_ID[11:2]) begin
+            id_reads = id_reads + 1;
+            read_mask = mask_new_fields ? ID_VERSION : '0;
+        end
+        if (s_axil_araddr[11:2] == REG_BYPASS[11:2]) begin
+            bypass_reads = bypass_reads + 1;
+            read_mask = mask_new_fields ? BYPASS_BIT : '0;
+        end
+    endfunction
+
+    function automatic void note_write();
+        if (s_axil_awaddr[11:2] == REG_BYPASS[11:2]) begin
+            bypass_writes = bypass_writes + 1;
+            if (bypass_clear && s_axil_wstrb[0] && s_axil_wdata[0]) begin
+                fail("the bench sets BYPASS");
+            end
+        end
+    endfunction
+
     function automatic void finish_run();
         report_progress("compare: end");
         if (frames == 0 || restored_frames == 0 || pixels_out == 0 || reads == 0 || writes == 0) begin
@@ -342,10 +395,15 @@ module compare_tb;
         if (core_resets == 0 || register_resets == 0) begin
             fail($sformatf("the run is too short for a reset of each domain (COMPARE_CYCLES %0d)", cycle_limit));
         end
-        $display("compare: errors seen in release 1.0: SOF_EARLY %0d, LINE_SHORT %0d, LINE_LONG %0d, NO_FRAME %0d; %0d hold cycles, %0d gaps after a line's first pixel",
-                 errors[0], errors[1], errors[2], errors[3], hold_cycles, input_gaps);
-        $display("COMPARE PASS seed %0d: %0d cycles compared, %0d frames (%0d restored with coefficients), %0d pixels compared, %0d reads, %0d writes, %0d core and %0d register resets",
-                 seed, judged_cycles, frames, restored_frames, pixels_out, reads, writes, core_resets, register_resets);
+        if (mask_new_fields && (id_reads == 0 || bypass_reads == 0 || bypass_writes == 0)) begin
+            fail($sformatf("the run read ID %0d times, read 0x02C %0d times and wrote it %0d times, and needs each",
+                           id_reads, bypass_reads, bypass_writes));
+        end
+        $display("compare: errors seen in release %s: SOF_EARLY %0d, LINE_SHORT %0d, LINE_LONG %0d, NO_FRAME %0d; %0d hold cycles, %0d gaps after a line's first pixel",
+                 reference, errors[0], errors[1], errors[2], errors[3], hold_cycles, input_gaps);
+        $display("COMPARE PASS seed %0d: %0d cycles compared, %0d frames (%0d restored with coefficients), %0d pixels compared, %0d reads, %0d writes, %0d core and %0d register resets%s",
+                 seed, judged_cycles, frames, restored_frames, pixels_out, reads, writes, core_resets, register_resets,
+                 mask_new_fields ? $sformatf(", %0d ID reads, %0d reads and %0d writes of 0x02C", id_reads, bypass_reads, bypass_writes) : "");
         $finish;
     endfunction
 
@@ -630,6 +688,9 @@ module compare_tb;
         cut = register_reset_due() && chance(RNG_AXIL, 500);
         s_axil_awaddr = write_address;
         s_axil_wdata = data;
+        if (bypass_clear && write_address[11:2] == REG_BYPASS[11:2]) begin
+            s_axil_wdata[0] = 1'b0;
+        end
         s_axil_wstrb = strobe;
         s_axil_araddr = read_address;
         guard = 0;
@@ -680,7 +741,7 @@ module compare_tb;
     function automatic logic [11:0] pick_address();
         logic [11:0] listed [15] = '{REG_ID, REG_CONTROL, REG_STATUS, REG_FRAME_COUNT, REG_WIDTH, REG_HEIGHT,
                                      REG_AIRLIGHT, REG_FLOOR, REG_BLEND, REG_LOSS_WEIGHT, REG_REGULARIZATION,
-                                     12'h02C, REG_SOLVER_MAX, REG_HOLD_COUNT, 12'h038};
+                                     REG_BYPASS, REG_SOLVER_MAX, REG_HOLD_COUNT, 12'h038};
         if (chance(RNG_AXIL, 50)) begin
             return 12'(random_next(RNG_AXIL));
         end
@@ -803,13 +864,19 @@ module compare_tb;
         cycle_limit = 400000;
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("cycles=%d", cycle_limit));
+        reference = "1.0";
+        void'($value$plusargs("reference=%s", reference));
+        bypass_clear = $test$plusargs("bypass_clear");
+        mask_new_fields = $test$plusargs("mask_new_fields");
         for (int stream = 0; stream < 6; stream++) begin
             rng[stream] = 64'h9E3779B97F4A7C15 * 64'(seed * 8 + stream + 1);
             repeat (8) begin
                 void'(random_next(stream));
             end
         end
-        $display("compare: seed %0d, %0d cycles, CANDIDATES %0d", seed, cycle_limit, CANDIDATES);
+        $display("compare: seed %0d, %0d cycles, CANDIDATES %0d, reference release %s%s%s", seed, cycle_limit, CANDIDATES,
+                 reference, bypass_clear ? ", BYPASS written with bit 0 clear" : "",
+                 mask_new_fields ? ", ID version and BYPASS read data masked" : "");
 
         judging = 1'b0;
         mismatch = 1'b0;
@@ -826,6 +893,12 @@ module compare_tb;
         register_resets = 0;
         frame_faults = 0;
         input_gaps = 0;
+        read_known = 1'b0;
+        read_address = '0;
+        read_mask = '0;
+        id_reads = 0;
+        bypass_reads = 0;
+        bypass_writes = 0;
         in_fire = 0;
         aw_fire = 0;
         w_fire = 0;

@@ -1,30 +1,51 @@
 #!/usr/bin/env bash
-# Lockstep comparison against release 1.0
-# Usage: tests/compare/run.sh [--bad]
+# Lockstep comparison against a release
+# Usage: tests/compare/run.sh [--eco] [--bad]
 set -uo pipefail
 
 HERE=$(cd "$(dirname "$0")" && pwd)
 REPO=$(cd "$HERE/../.." && pwd)
-RELEASE=cb8332e
+
+mode=good
+eco=no
+for option in "$@"; do
+    case "$option" in
+        --bad) mode=bad ;;
+        --eco) eco=yes ;;
+        *)
+            echo "usage: tests/compare/run.sh [--eco] [--bad]"
+            exit 2
+            ;;
+    esac
+done
+
+# Pick the reference and its design under test. The ECO is compared with
+# BYPASS held at 0 and with the ID version and BYPASS read data masked.
+if [[ "$eco" == yes ]]; then
+    RELEASE=ba5b58b
+    RELEASE_NAME=1.1
+    DEFAULT_BUILD=build/compare-eco
+    DEFAULT_RTL=$REPO/build/eco/src/rtl
+    OPTIONS=(+reference=1.1 +bypass_clear +mask_new_fields)
+    FAULTS=(bypass_reset:bypass_reset.pl:dhz_regfile.v bypass_invert:bypass_invert.pl:dhz_recover.v
+            id_order:id_order.pl:dhz_regfile.v)
+else
+    RELEASE=cb8332e
+    RELEASE_NAME=1.0
+    DEFAULT_BUILD=build/compare
+    DEFAULT_RTL=$REPO/rtl
+    OPTIONS=()
+    FAULTS=(input_user:input_user.pl:dhz_input.v coef_predict:coef_predict.pl:dhz_coef.v)
+fi
 
 # folders and knobs; the build folder is relative to the calling directory
-BUILD=$(realpath -m "${COMPARE_BUILD:-build/compare}")
-RTL=$(realpath -m "${COMPARE_RTL:-$REPO/rtl}")
+BUILD=$(realpath -m "${COMPARE_BUILD:-$DEFAULT_BUILD}")
+RTL=$(realpath -m "${COMPARE_RTL:-$DEFAULT_RTL}")
 THREADS="${COMPARE_THREADS:-4}"
 CYCLES="${COMPARE_CYCLES:-3000000}"
 read -r -a SEEDS <<< "${COMPARE_SEEDS:-1 2 3 4 5 6 7 8}"
 SRAM="${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 GATE="$REPO/tb/models/sg13g2_slgcp_1.v"
-
-mode=good
-case "${1:-}" in
-    "") ;;
-    --bad) mode=bad ;;
-    *)
-        echo "usage: tests/compare/run.sh [--bad]"
-        exit 2
-        ;;
-esac
 
 fail() {
     echo "compare: FAIL $*"
@@ -40,7 +61,7 @@ for model in "$SRAM"/RM_IHPSG13_1P_{core_behavioral_bm_bist,256x64_c2_bm_bist,51
     [[ -f "$model" ]] || fail "missing model $model"
 done
 git -C "$REPO" rev-parse --git-dir > /dev/null 2>&1 || fail "$REPO is not a git checkout"
-git -C "$REPO" cat-file -e "$RELEASE^{commit}" 2> /dev/null || fail "commit $RELEASE (release 1.0) is not in $REPO"
+git -C "$REPO" cat-file -e "$RELEASE^{commit}" 2> /dev/null || fail "commit $RELEASE (release $RELEASE_NAME) is not in $REPO"
 [[ "$CYCLES" =~ ^[0-9]+$ ]] && [[ "$CYCLES" -ge 100000 ]] || fail "COMPARE_CYCLES must be a number of 100000 or more, not $CYCLES"
 [[ ${#SEEDS[@]} -gt 0 ]] || fail "no seeds in COMPARE_SEEDS"
 mkdir -p "$BUILD" || fail "cannot make $BUILD"
@@ -95,10 +116,13 @@ build() {
     printf 'compare: %s: built in %.0f s\n' "$name" "$(echo "$(date +%s.%N) - $start" | bc)"
 }
 
-# Run every seed of one build, THREADS at a time, and print one line each.
+# Run every seed of one build, THREADS at a time, and print one line each:
+# run_seeds NAME BUILD_NAME PLUSARG...
 # Sets passed and failed; each seed's first mismatch is in its log.
 run_seeds() {
     local name=$1
+    local bench="$BUILD/$2/obj/compare_bench"
+    shift 2
     local folder="$BUILD/$name"
     local seed
     local log
@@ -106,6 +130,8 @@ run_seeds() {
     local last
     local start
     local pids=()
+    mkdir -p "$folder"
+    rm -f "$folder"/run.seed*.log "$folder"/run.seed*.log.code
     start=$(date +%s.%N)
     echo "compare: $name: ${#SEEDS[@]} seeds of $CYCLES cycles, $THREADS at a time"
     for seed in "${SEEDS[@]}"; do
@@ -114,8 +140,8 @@ run_seeds() {
         done
         log="$folder/run.seed$seed.log"
         (
-            prlimit --core=0 "$folder/obj/compare_bench" +verilator+seed+"$seed" \
-                +seed="$seed" +cycles="$CYCLES" > "$log" 2>&1
+            prlimit --core=0 "$bench" +verilator+seed+"$seed" \
+                +seed="$seed" +cycles="$CYCLES" "$@" > "$log" 2>&1
             echo $? > "$log.code"
         ) &
         pids+=($!)
@@ -139,20 +165,22 @@ run_seeds() {
     printf 'compare: %s: %d passed, %d failed in %.0f s\n' "$name" "$passed" "$failed" "$(echo "$(date +%s.%N) - $start" | bc)"
 }
 
-# Copy rtl/ of the checkout and apply one fault script: make_bad NAME SCRIPT FILE
+# Copy an RTL folder and apply one fault script: make_bad NAME SCRIPT FILE SOURCE
 make_bad() {
     local name=$1
     local script=$2
     local file=$3
+    local source=$4
     local copy="$BUILD/bad/$name"
+    [[ -f "$source/$file" ]] || fail "bad $name: no $file in $source"
     rm -rf "$copy"
     mkdir -p "$copy"
-    cp "$REPO"/rtl/*.v "$copy/"
-    perl "$HERE/faults/$script" < "$REPO/rtl/$file" > "$copy/$file" || fail "bad $name: $script does not apply to rtl/$file"
-    if cmp -s "$REPO/rtl/$file" "$copy/$file"; then
-        fail "bad $name: $script leaves rtl/$file unchanged"
+    cp "$source"/*.v "$copy/"
+    perl "$HERE/faults/$script" < "$source/$file" > "$copy/$file" || fail "bad $name: $script does not apply to $source/$file"
+    if cmp -s "$source/$file" "$copy/$file"; then
+        fail "bad $name: $script leaves $source/$file unchanged"
     fi
-    echo "compare: bad $name: $copy/$file differs from rtl/$file in $(diff "$REPO/rtl/$file" "$copy/$file" | grep -c '^[<>]') lines"
+    echo "compare: bad $name: $copy/$file differs from $source/$file in $(diff "$source/$file" "$copy/$file" | grep -c '^[<>]') lines"
 }
 
 make_reference
@@ -160,20 +188,40 @@ total_start=$(date +%s)
 
 if [[ "$mode" == good ]]; then
     build dut "$RTL"
-    run_seeds dut
-    [[ $failed -eq 0 ]] || fail "$failed of ${#SEEDS[@]} seeds differ from release 1.0 ($RTL)"
-    echo "compare: PASS $RTL behaves as release 1.0 in ${#SEEDS[@]} seeds of $CYCLES cycles ($(( $(date +%s) - total_start )) s)"
+    run_seeds dut dut "${OPTIONS[@]}"
+    [[ $failed -eq 0 ]] || fail "$failed of ${#SEEDS[@]} seeds differ from release $RELEASE_NAME ($RTL)"
+    echo "compare: PASS $RTL behaves as release $RELEASE_NAME in ${#SEEDS[@]} seeds of $CYCLES cycles ($(( $(date +%s) - total_start )) s)"
     exit 0
+fi
+
+# Without the mask the ECO must differ on its first ID read, because the
+# version field changes there. Every seed is expected to stop on it.
+if [[ "$eco" == yes ]]; then
+    build dut "$RTL"
+    run_seeds unmasked dut +reference=1.1 +bypass_clear
+    id_mismatches=0
+    for seed in "${SEEDS[@]}"; do
+        if grep -q -E 'COMPARE FAIL first mismatch .*: s_axil_rdata is 44480104 in release 1.1 and 44480204 ' \
+                "$BUILD/unmasked/run.seed$seed.log"; then
+            id_mismatches=$((id_mismatches + 1))
+        fi
+    done
+    [[ $id_mismatches -eq ${#SEEDS[@]} ]] \
+        || fail "unmasked: $id_mismatches of ${#SEEDS[@]} seeds stop on the ID read, see $BUILD/unmasked"
+    echo "compare: unmasked: every seed stops on the ID read, first: $(grep -h -m 1 'COMPARE FAIL first mismatch' "$BUILD/unmasked"/run.seed*.log | head -n 1 | sed 's/^COMPARE FAIL //')"
 fi
 
 # each bad copy must differ from the release in at least one seed
 caught=0
-faults=(input_user:input_user.pl:dhz_input.v coef_predict:coef_predict.pl:dhz_coef.v)
-for fault in "${faults[@]}"; do
+for fault in "${FAULTS[@]}"; do
     IFS=: read -r name script file <<< "$fault"
-    make_bad "$name" "$script" "$file"
+    if [[ "$eco" == yes ]]; then
+        make_bad "$name" "$script" "$file" "$RTL"
+    else
+        make_bad "$name" "$script" "$file" "$REPO/rtl"
+    fi
     build "bad_$name" "$BUILD/bad/$name"
-    run_seeds "bad_$name"
+    run_seeds "bad_$name" "bad_$name" "${OPTIONS[@]}"
     mismatches=$(grep -l 'COMPARE FAIL first mismatch' "$BUILD/bad_$name"/run.seed*.log 2> /dev/null | wc -l)
     if [[ $mismatches -eq 0 ]]; then
         echo "compare: bad $name: FAIL the compare finds no mismatch"
@@ -182,5 +230,5 @@ for fault in "${faults[@]}"; do
         echo "compare: bad $name: caught in $mismatches of ${#SEEDS[@]} seeds, first: $(grep -h -m 1 'COMPARE FAIL first mismatch' "$BUILD/bad_$name"/run.seed*.log | head -n 1 | sed 's/^COMPARE FAIL //')"
     fi
 done
-[[ $caught -eq ${#faults[@]} ]] || fail "$((${#faults[@]} - caught)) of ${#faults[@]} bad copies pass the compare"
+[[ $caught -eq ${#FAULTS[@]} ]] || fail "$((${#FAULTS[@]} - caught)) of ${#FAULTS[@]} bad copies pass the compare"
 echo "compare: PASS every bad copy fails the compare ($(( $(date +%s) - total_start )) s)"

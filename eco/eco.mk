@@ -1,0 +1,84 @@
+# Release 1.2: the restoration bypass as an ECO on release 1.1's final database
+
+ECO_BUILD ?= build/eco
+ECO_SRC = $(ECO_BUILD)/src
+ECO_SYNTH = $(ECO_BUILD)/synth
+ECO_FLOW = $(ECO_BUILD)/flow
+ECO_VIEWS = $(ECO_FLOW)/views
+
+# Cases whose scenarios the change touches, written again by the patched generator
+ECO_CASES ?= collisions bypass low_floor
+
+BYPASS_SETTINGS = FILL_CELLS RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+BYPASS_OPENROAD = $(FLOW_OPENROAD) FLOW_BUILD=$(ECO_FLOW) $(call flow_env,$(BYPASS_SETTINGS))
+eco_run = $(BYPASS_OPENROAD) openroad -exit -no_init -threads $(FLOW_THREADS) -log $(ECO_FLOW)/logs/$(1).log $(2)
+
+.PHONY: eco eco-src eco-synth eco-stage eco-final eco-gds eco-views eco-force
+
+eco: eco-gds eco-views
+
+# Patched copy of the release files
+eco-src:
+	bash scripts/eco_src.sh $(ECO_SRC) $(ECO_CASES)
+
+# The patched RTL synthesized with the flow's recipe, in a build folder of its own
+# (a make of its own, because flow/flow.mk's rules hold one build folder)
+eco-synth: eco-src
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_SYNTH) FLOW_THREADS=$(FLOW_THREADS) \
+	    RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.v | sort | xargs)" $(ECO_SYNTH)/1_synth.v
+
+# Stage stamps
+$(ECO_FLOW)/eco.hash: $(FLOW_BUILD)/final.hash eco-synth eco-force
+	@$(FLOW_HASH) $@ $< $(ECO_SYNTH)/1_synth.v flow/eco_bypass.tcl flow/open_stage.tcl flow/routing.tcl $(FLOW_SDC) -- \
+	    $(call flow_env,$(BYPASS_SETTINGS))
+
+$(ECO_FLOW)/final.hash: $(ECO_FLOW)/eco.hash eco-force
+	@$(FLOW_HASH) $@ $< flow/final.tcl flow/open_stage.tcl $(FLOW_SDC) -- $(call flow_env,$(FINAL_SETTINGS))
+
+$(ECO_FLOW)/views.hash: $(ECO_FLOW)/final.hash $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds eco-force
+	@$(FLOW_HASH) $@ $< $(addprefix $(ECO_FLOW)/,final.odb final_max.spef final_min.spef final.gds) \
+	    flow/views.tcl flow/views_liberty.tcl flow/open_stage.tcl constraints/*.sdc -- $(call flow_env,FILL_CELLS)
+
+eco-force:
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+
+# The change, made on release 1.1's final database
+eco-stage: $(ECO_FLOW)/eco.odb
+$(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco.hash | $(FLOW_BUILD)/final.odb
+	ECO_START=$(FLOW_BUILD)/final.odb ECO_CHAINS=$(FLOW_BUILD)/reports/scan_chains.rpt \
+	    $(call eco_run,eco_bypass,flow/eco_bypass.tcl)
+
+# Final database, netlist and parasitics, as for release 1.1
+eco-final: $(ECO_FLOW)/final.odb
+$(ECO_FLOW)/final.odb: $(ECO_FLOW)/final.hash | $(ECO_FLOW)/eco.odb
+	$(call eco_run,final,flow/final.tcl)
+
+# GDS by the platform's KLayout merge, in an ORFS results folder of the ECO's own
+BYPASS_RESULTS = $(ECO_FLOW)/results/ihp-sg13g2/dhz/base
+eco-gds: $(ECO_FLOW)/final.gds
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.hash | $(ECO_FLOW)/final.odb
+	@mkdir -p $(BYPASS_RESULTS)
+	cp $(ECO_FLOW)/final.def $(BYPASS_RESULTS)/6_final.def
+	rm -f $(BYPASS_RESULTS)/6_1_merged.gds $(BYPASS_RESULTS)/6_final.gds
+	$(FLOW_ORFS) WORK_HOME=$(ECO_FLOW) do-gds
+	cp $(BYPASS_RESULTS)/6_final.gds $@
+
+# Hand-off views of release 1.2, from the ECO's database
+BYPASS_VIEW_SESSION_FILES = $(addprefix $(ECO_VIEWS)/,dhz.gds dhz.lef dhz.v dhz_pins.txt dhz_max.spef dhz_min.spef dhz_func.sdc)
+BYPASS_VIEW_FILES = $(BYPASS_VIEW_SESSION_FILES) $(addprefix $(ECO_VIEWS)/,dhz_shift.sdc dhz_slow.lib dhz_fast.lib dhz_chains.txt)
+eco-views: $(BYPASS_VIEW_FILES)
+
+$(BYPASS_VIEW_SESSION_FILES) &: $(ECO_FLOW)/views.hash
+	$(call eco_run,views,flow/views.tcl)
+
+$(ECO_VIEWS)/dhz_shift.sdc: $(ECO_FLOW)/views.hash
+	$(BYPASS_OPENROAD) VIEW_MODE=shift openroad -exit -no_init -threads $(FLOW_THREADS) \
+	    -log $(ECO_FLOW)/logs/views_shift.log flow/views.tcl
+
+$(ECO_VIEWS)/dhz_chains.txt: $(ECO_FLOW)/views.hash $(ECO_FLOW)/final.odb
+	@mkdir -p $(ECO_VIEWS)
+	cp $(ECO_FLOW)/reports/scan_chains.rpt $@
+
+$(ECO_VIEWS)/dhz_%.lib: $(ECO_FLOW)/views.hash
+	$(BYPASS_OPENROAD) VIEW_CORNER=$* openroad -exit -no_init -threads $(FLOW_THREADS) \
+	    -log $(ECO_FLOW)/logs/views_$*.log flow/views_liberty.tcl
