@@ -312,7 +312,8 @@ first frame and in the dropped part of a malformed frame. Block centers are at
 
 With identity coefficients ``t12 = 4096``, ``y1 = 65536`` and ``J = I``
 exactly, so first frames and dropped pixels pass unchanged through the same
-arithmetic.
+arithmetic. From release 1.2, every pixel of a bypassed frame takes
+``t12 = 4096`` as well (Release 1.2 ECO).
 
 Memories
 --------
@@ -1225,6 +1226,113 @@ released synchronously. In ``test_mode`` both follow ``rst_in_n``.
 The wrappers ``dhz_sram_256x64``, ``dhz_sram_512x64`` and ``dhz_sram_256x32``
 have ``clk``, ``men``, ``wen``, ``ren``, ``addr``, ``din``, ``bm`` and
 ``dout``, and hold the macro as ``u_macro``.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds BYPASS (doc/interface.rst) as an ECO on release 1.1's final
+database, which ``make`` still builds from ``rtl/`` and the flow's stages. The
+RTL, model, bench and case generator of 1.2 are one patch, ``eco/bypass.patch``,
+which ``make eco-src`` applies to a copy of the release files in
+``build/eco/src``. ``make eco-synth`` synthesizes that copy with the flow's
+recipe in ``build/eco/synth``, and that netlist is what equivalence compares the
+ECO's database with. ``scripts/eco_patch.sh`` writes the patch from an edited
+copy.
+
+Function and form
+~~~~~~~~~~~~~~~~~
+
+BYPASS is a register-file setting at word 0x00B with bit 0 only. Both setting
+banks gain one bit, ``bank0_bypass`` and ``bank1_bypass``, loaded with the
+other settings at the start-of-frame pixel. Recovery stage 4 selects the bit by
+``c3_parity``, as it selects the floor, and a bypassed pixel loads
+``c4_half_up`` with bit 23 clear and bit 13 set. For that value ``t12_over``
+holds whatever the other bits are, so stage 5 limits the transmission to
+exactly 4096, and the restore returns the input color (Recovery of a pixel).
+
+The select goes into stage 4 because the change there is two register bits,
+where stage 5, which limits the transmission, would need 38. Release 1.1's
+final database gives the setup slack at the slow corner (``make bypass-slack``):
+
+======================================= ========== ==========================================
+Registers                               Slack (ns) Change
+======================================= ========== ==========================================
+``c4_half_up[23]``                      +0.689     cleared in a bypassed frame
+``c4_half_up[13]``                      +1.748     set in a bypassed frame
+``c5_y0``, ``c5_table_error`` (28 bits) +1.664 up  none (a stage 5 select would force them)
+``s_axil_rdata[0]``, ``[8]``, ``[9]``   +4.5 up    BYPASS and the ID version
+======================================= ========== ==========================================
+
+ECO cones
+~~~~~~~~~
+
+The change is found register by register. The patched synthesis has three new
+registers, and five registers whose next state differs from release 1.1. Each
+cone is written by hand in ``flow/eco_bypass.tcl``, from registers and ports
+found by name. Where a register's old next state is kept for all but a few
+addresses or frames, the cone combines the old D net with the new term, so no
+cell of release 1.1 is removed.
+
+================================== ====================================================== =====
+Register                           Cone                                                   Cells
+================================== ====================================================== =====
+``set_bypass`` (new, ``axil_clk``) write of word 0x00B with ``wstrb[0]``, from            10
+                                   ``s_axil_awaddr``, the valids and ``s_axil_awready``;
+                                   cleared by the register reset (``sync_stage2``, or
+                                   ``axil_rst_n`` under ``test_mode``); a tie for its
+                                   reset pin
+``bank0_bypass``, ``bank1_bypass`` D is ``set_bypass``, clock from a leaf of the bank's   2
+(new, ``clk``)                     gate, reset with the bank
+``s_axil_rdata[0]``                old D or (word 0x00B and ``set_bypass``)               5
+``s_axil_rdata[8]``, ``[9]``       old D without and with word 0 (version 0x02)           4
+``c4_half_up[23]``, ``[13]``       old D without and with the bank bit selected by        3
+                                   ``c3_parity``
+================================== ====================================================== =====
+
+The 24 cells are the flops, a tie and 20 gates (``flow/eco_bypass.tcl``).
+
+Method
+~~~~~~
+
+``make eco-stage`` runs ``flow/eco_bypass.tcl`` on ``build/flow/final.odb``:
+
+#. Each new flop is a scan flop (``sg13g2_sdfrbpq_1``) on the leaf of its own
+   gate that is nearest to its reader and has fewer than 8 loads, the kit's
+   fanout limit. No clone is added.
+#. Each new cell goes to the fill run nearest to the cells that share its nets
+   (new flops: the leaf's registers). Only the fill that it covers is taken
+   out, and every other cell keeps its place.
+#. Each new flop joins a chain of its own clock, ahead of a flop within 250 um
+   in the shortest such chain. The chains are traced from scan input to scan
+   output in the database and written as ``reports/scan_chains.rpt``, and the
+   database's recorded maximum chain length is raised to the longest chain.
+#. The nets whose pins changed lose their wires and are routed again by
+   incremental global routing and detailed routing. An antenna fault stops the
+   stage. The gaps beside the new cells are filled again.
+#. ``flow/final.tcl`` writes the final database, netlist and extraction, then
+   the GDS and the hand-off views follow as for release 1.1.
+#. ``make eco-touched`` times every register pin on a rerouted net: setup at
+   the slow corner, hold at the fast corner. The stage adds no repair cell, so
+   a miss there stops the release.
+
+Goals
+~~~~~
+
+The goals follow from the cones and are checked by ``signoff`` on the ECO's
+database (``signoff/dhz_bypass.toml``):
+
+================== ===== ==========================================================
+Figure             Goal  From
+================== ===== ==========================================================
+``cells_added``    72    24 cells, each with at most two fill pieces beside it
+``cells_removed``  63    fill only: the ``sg13g2_fill_8`` cells under the 24 cells
+``cells_resized``  63    fill only, cut to the gap beside a new cell
+``cells_moved``    0     every start cell keeps its place
+``nets_rerouted``  69    24 new nets and 45 existing nets that gain or lose a pin
+================== ===== ==========================================================
+
+The ``frozen`` table keeps ports, pins, pin order, outline, placement and the
+clock tree, with the three new flops and the removed fill as its exceptions.
 
 Verification
 ------------

@@ -57,7 +57,7 @@ $(ECO_FLOW)/final.odb: $(ECO_FLOW)/final.hash | $(ECO_FLOW)/eco.odb
 BYPASS_RESULTS = $(ECO_FLOW)/results/ihp-sg13g2/dhz/base
 eco-gds: $(ECO_FLOW)/final.gds
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.hash | $(ECO_FLOW)/final.odb
-	@mkdir -p $(BYPASS_RESULTS)
+	@mkdir -p $(BYPASS_RESULTS) $(ECO_FLOW)/logs/ihp-sg13g2/dhz/base $(ECO_FLOW)/objects/ihp-sg13g2/dhz/base
 	cp $(ECO_FLOW)/final.def $(BYPASS_RESULTS)/6_final.def
 	rm -f $(BYPASS_RESULTS)/6_1_merged.gds $(BYPASS_RESULTS)/6_final.gds
 	$(FLOW_ORFS) WORK_HOME=$(ECO_FLOW) do-gds
@@ -82,3 +82,36 @@ $(ECO_VIEWS)/dhz_chains.txt: $(ECO_FLOW)/views.hash $(ECO_FLOW)/final.odb
 $(ECO_VIEWS)/dhz_%.lib: $(ECO_FLOW)/views.hash
 	$(BYPASS_OPENROAD) VIEW_CORNER=$* openroad -exit -no_init -threads $(FLOW_THREADS) \
 	    -log $(ECO_FLOW)/logs/views_$*.log flow/views_liberty.tcl
+
+# Setup slack of release 1.1's final database at the registers where the bypass select can go: stage 4 and stage 5
+# of the recovery unit and the register read data. A report, not a check.
+BYPASS_SLACK_REGISTERS = u_recover.c4_half_up* u_recover.c4_tie* u_recover.c5_* s_axil_rdata*
+
+.PHONY: bypass-slack
+bypass-slack:
+	@mkdir -p $(ECO_BUILD)/reports
+	SLACK_DB=$(FLOW_BUILD)/final.odb SLACK_CORNER=slow SLACK_SPEF=$(FLOW_BUILD)/final_max.spef \
+	    SLACK_PATTERNS='$(BYPASS_SLACK_REGISTERS)' SLACK_TABLE=$(ECO_BUILD)/reports/bypass_slack.txt \
+	    $(FLOW_OPENROAD) openroad -exit -no_init -threads 2 scripts/register_slack.tcl
+
+# Setup at the slow corner and hold at the fast corner at every register pin on a net that the ECO routed again,
+# on the final extraction; the ECO stage adds no repair cell, so a miss here stops the release
+TOUCHED_RUN = $(FLOW_OPENROAD) TOUCHED_DB=$(ECO_FLOW)/final.odb TOUCHED_CHANGES=$(ECO_FLOW)/reports/eco_changes.txt \
+    openroad -exit -no_init -threads 2 scripts/eco_touched.tcl
+
+.PHONY: eco-touched eco-touched-bad
+eco-touched:
+	@mkdir -p $(ECO_BUILD)/checks
+	set -o pipefail; TOUCHED_CORNER=slow TOUCHED_SPEF=$(ECO_FLOW)/final_max.spef TOUCHED_MARGIN=0 \
+	    TOUCHED_TABLE=$(ECO_BUILD)/checks/touched_setup.txt $(TOUCHED_RUN) | tee $(ECO_BUILD)/checks/touched_setup.log
+	set -o pipefail; TOUCHED_CORNER=fast TOUCHED_SPEF=$(ECO_FLOW)/final_min.spef TOUCHED_MARGIN=0 \
+	    TOUCHED_TABLE=$(ECO_BUILD)/checks/touched_hold.txt $(TOUCHED_RUN) | tee $(ECO_BUILD)/checks/touched_hold.log
+	@grep -h '^\(PASS\|FAIL\)' $(ECO_BUILD)/checks/touched_setup.log $(ECO_BUILD)/checks/touched_hold.log
+
+# The same check must fail when asked for 1 ns of setup margin, more than the recovery stage has
+eco-touched-bad:
+	@mkdir -p $(ECO_BUILD)/checks/cases
+	set -o pipefail; ! TOUCHED_CORNER=slow TOUCHED_SPEF=$(ECO_FLOW)/final_max.spef TOUCHED_MARGIN=1 \
+	    TOUCHED_TABLE=$(ECO_BUILD)/checks/cases/touched_margin.txt $(TOUCHED_RUN) \
+	    | tee $(ECO_BUILD)/checks/cases/touched_margin.log
+	grep '^FAIL touched paths: setup slack' $(ECO_BUILD)/checks/cases/touched_margin.log

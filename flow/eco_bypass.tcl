@@ -78,6 +78,10 @@ proc add_cell {master name pins} {
     if {$cell eq "NULL"} {
         error "no master $master"
     }
+    # A cell and a net of one name can't both stand in the netlist that the ECO writes
+    if {[$block findNet $name] ne "NULL"} {
+        error "a net is named $name"
+    }
     set inst [odb::dbInst_create $block $cell $name]
     if {$inst eq "NULL"} {
         error "can't create $name"
@@ -91,6 +95,9 @@ proc add_cell {master name pins} {
         } else {
             set made [$block findNet $net]
             if {$made eq "NULL"} {
+                if {[$block findInst $net] ne "NULL"} {
+                    error "a cell is named $net"
+                }
                 set made [odb::dbNet_create $block $net]
             }
             [$inst findITerm $pin] connect $made
@@ -343,24 +350,24 @@ global_route -start_incremental
 # reset. Its clock comes from a leaf of the settings gate, which opens on a write or the reset.
 lassign [free_leaf set_* [centre [list [instance {s_axil_rdata\[0\]$_SDFF_PN0_}]]]] settings_leaf settings_sinks
 set bypass [add_cell sg13g2_sdfrbpq_1 {set_bypass$_SDFFE_PN0P_} [list CLK $settings_leaf Q set_bypass]]
-add_cell sg13g2_tiehi {set_bypass$_SDFFE_PN0P__tie} [list L_HI eco_bypass_reset]
-[$bypass findITerm RESET_B] connect [net eco_bypass_reset]
+add_cell sg13g2_tiehi {set_bypass$_SDFFE_PN0P__tie} [list L_HI eco_bypass_reset_net]
+[$bypass findITerm RESET_B] connect [net eco_bypass_reset_net]
 add_cell sg13g2_nor4_1 eco_write_high [list A [port_net {s_axil_awaddr[11]}] B [port_net {s_axil_awaddr[10]}] \
-    C [port_net {s_axil_awaddr[9]}] D [port_net {s_axil_awaddr[8]}] Y eco_write_high_zero]
+    C [port_net {s_axil_awaddr[9]}] D [port_net {s_axil_awaddr[8]}] Y eco_write_high_zero_net]
 add_cell sg13g2_nor3_1 eco_write_middle [list A [port_net {s_axil_awaddr[7]}] B [port_net {s_axil_awaddr[6]}] \
-    C [port_net {s_axil_awaddr[4]}] Y eco_write_middle_zero]
+    C [port_net {s_axil_awaddr[4]}] Y eco_write_middle_zero_net]
 add_cell sg13g2_and4_1 eco_write_low [list A [port_net {s_axil_awaddr[5]}] B [port_net {s_axil_awaddr[3]}] \
-    C [port_net {s_axil_awaddr[2]}] D [port_net {s_axil_wstrb[0]}] X eco_write_low_match]
+    C [port_net {s_axil_awaddr[2]}] D [port_net {s_axil_wstrb[0]}] X eco_write_low_match_net]
 add_cell sg13g2_and3_1 eco_write_accept [list A [port_net s_axil_awvalid] B [port_net s_axil_wvalid] \
-    C [pin_net [instance {s_axil_awready$_DFF_PN0_}] Q] X eco_write_accept]
-add_cell sg13g2_and4_1 eco_write_bypass [list A [net eco_write_high_zero] B [net eco_write_middle_zero] \
-    C [net eco_write_low_match] D [net eco_write_accept] X eco_write_bypass]
+    C [pin_net [instance {s_axil_awready$_DFF_PN0_}] Q] X eco_write_accept_net]
+add_cell sg13g2_and4_1 eco_write_bypass [list A [net eco_write_high_zero_net] B [net eco_write_middle_zero_net] \
+    C [net eco_write_low_match_net] D [net eco_write_accept_net] X eco_write_bypass_net]
 add_cell sg13g2_mux2_1 eco_bypass_next [list A0 [net set_bypass] A1 [port_net {s_axil_wdata[0]}] \
-    S [net eco_write_bypass] X eco_bypass_next]
+    S [net eco_write_bypass_net] X eco_bypass_next_net]
 add_cell sg13g2_mux2_1 eco_register_reset [list A0 [pin_net [instance {u_axil_reset.sync_stage2$_DFF_P_}] Q] \
-    A1 [port_net axil_rst_n] S [port_net test_mode] X eco_register_reset]
-add_cell sg13g2_and2_1 eco_bypass_reset [list A [net eco_bypass_next] B [net eco_register_reset] X eco_bypass_d]
-[$bypass findITerm D] connect [net eco_bypass_d]
+    A1 [port_net axil_rst_n] S [port_net test_mode] X eco_register_reset_net]
+add_cell sg13g2_and2_1 eco_bypass_reset [list A [net eco_bypass_next_net] B [net eco_register_reset_net] X eco_bypass_d_net]
+[$bypass findITerm D] connect [net eco_bypass_d_net]
 scan_enable {set_bypass$_SDFFE_PN0P_} [centre $settings_sinks]
 join_chain {set_bypass$_SDFFE_PN0P_} axil_clk [centre $settings_sinks]
 
@@ -379,37 +386,37 @@ foreach bank {0 1} {
 
 # Register read data: BYPASS at word 0x00B, and version 0x02 in the ID at word 0
 add_cell sg13g2_nor4_1 eco_read_high [list A [port_net {s_axil_araddr[11]}] B [port_net {s_axil_araddr[10]}] \
-    C [port_net {s_axil_araddr[9]}] D [port_net {s_axil_araddr[8]}] Y eco_read_high_zero]
+    C [port_net {s_axil_araddr[9]}] D [port_net {s_axil_araddr[8]}] Y eco_read_high_zero_net]
 add_cell sg13g2_nor3_1 eco_read_middle [list A [port_net {s_axil_araddr[7]}] B [port_net {s_axil_araddr[6]}] \
-    C [port_net {s_axil_araddr[4]}] Y eco_read_middle_zero]
+    C [port_net {s_axil_araddr[4]}] Y eco_read_middle_zero_net]
 add_cell sg13g2_nor3_1 eco_read_low [list A [port_net {s_axil_araddr[5]}] B [port_net {s_axil_araddr[3]}] \
-    C [port_net {s_axil_araddr[2]}] Y eco_read_low_zero]
-add_cell sg13g2_and3_1 eco_read_id [list A [net eco_read_high_zero] B [net eco_read_middle_zero] \
-    C [net eco_read_low_zero] X eco_read_id]
+    C [port_net {s_axil_araddr[2]}] Y eco_read_low_zero_net]
+add_cell sg13g2_and3_1 eco_read_id [list A [net eco_read_high_zero_net] B [net eco_read_middle_zero_net] \
+    C [net eco_read_low_zero_net] X eco_read_id_net]
 add_cell sg13g2_and4_1 eco_read_bypass_low [list A [port_net {s_axil_araddr[5]}] B [port_net {s_axil_araddr[3]}] \
-    C [port_net {s_axil_araddr[2]}] D [net set_bypass] X eco_read_bypass_low]
-add_cell sg13g2_and3_1 eco_read_bypass [list A [net eco_read_high_zero] B [net eco_read_middle_zero] \
-    C [net eco_read_bypass_low] X eco_read_bypass]
+    C [port_net {s_axil_araddr[2]}] D [net set_bypass] X eco_read_bypass_low_net]
+add_cell sg13g2_and3_1 eco_read_bypass [list A [net eco_read_high_zero_net] B [net eco_read_middle_zero_net] \
+    C [net eco_read_bypass_low_net] X eco_read_bypass_net]
 set old [cut_d_pin {s_axil_rdata\[0\]$_SDFF_PN0_}]
-add_cell sg13g2_or2_1 eco_read_data_0 [list A $old B [net eco_read_bypass] X eco_read_data_0]
-[[instance {s_axil_rdata\[0\]$_SDFF_PN0_}] findITerm D] connect [net eco_read_data_0]
+add_cell sg13g2_or2_1 eco_read_data_0 [list A $old B [net eco_read_bypass_net] X eco_read_data_0_net]
+[[instance {s_axil_rdata\[0\]$_SDFF_PN0_}] findITerm D] connect [net eco_read_data_0_net]
 set old [cut_d_pin {s_axil_rdata\[8\]$_SDFF_PN0_}]
-add_cell sg13g2_nor2b_1 eco_read_data_8 [list A [net eco_read_id] B_N $old Y eco_read_data_8]
-[[instance {s_axil_rdata\[8\]$_SDFF_PN0_}] findITerm D] connect [net eco_read_data_8]
+add_cell sg13g2_nor2b_1 eco_read_data_8 [list A [net eco_read_id_net] B_N $old Y eco_read_data_8_net]
+[[instance {s_axil_rdata\[8\]$_SDFF_PN0_}] findITerm D] connect [net eco_read_data_8_net]
 set old [cut_d_pin {s_axil_rdata\[9\]$_SDFF_PN0_}]
-add_cell sg13g2_or2_1 eco_read_data_9 [list A $old B [net eco_read_id] X eco_read_data_9]
-[[instance {s_axil_rdata\[9\]$_SDFF_PN0_}] findITerm D] connect [net eco_read_data_9]
+add_cell sg13g2_or2_1 eco_read_data_9 [list A $old B [net eco_read_id_net] X eco_read_data_9_net]
+[[instance {s_axil_rdata\[9\]$_SDFF_PN0_}] findITerm D] connect [net eco_read_data_9_net]
 
 # Recovery stage 4: a bypassed pixel's transmission is loaded above 1.0 (bit 23 clear, bit 13 set), which stage 5
 # limits to exactly 1.0
 add_cell sg13g2_mux2_1 eco_bypass_select [list A0 [net bank0_bypass] A1 [net bank1_bypass] \
-    S [pin_net [instance {u_recover.c3_parity$_DFF_P_}] Q] X eco_bypass_c3]
+    S [pin_net [instance {u_recover.c3_parity$_DFF_P_}] Q] X eco_bypass_c3_net]
 set old [cut_d_pin {u_recover.c4_half_up\[13\]$_DFF_P_}]
-add_cell sg13g2_or2_1 eco_half_up_13 [list A $old B [net eco_bypass_c3] X eco_half_up_13]
-[[instance {u_recover.c4_half_up\[13\]$_DFF_P_}] findITerm D] connect [net eco_half_up_13]
+add_cell sg13g2_or2_1 eco_half_up_13 [list A $old B [net eco_bypass_c3_net] X eco_half_up_13_net]
+[[instance {u_recover.c4_half_up\[13\]$_DFF_P_}] findITerm D] connect [net eco_half_up_13_net]
 set old [cut_d_pin {u_recover.c4_half_up\[23\]$_DFF_P_}]
-add_cell sg13g2_nor2b_1 eco_half_up_23 [list A [net eco_bypass_c3] B_N $old Y eco_half_up_23]
-[[instance {u_recover.c4_half_up\[23\]$_DFF_P_}] findITerm D] connect [net eco_half_up_23]
+add_cell sg13g2_nor2b_1 eco_half_up_23 [list A [net eco_bypass_c3_net] B_N $old Y eco_half_up_23_net]
+[[instance {u_recover.c4_half_up\[23\]$_DFF_P_}] findITerm D] connect [net eco_half_up_23_net]
 
 # Place each new flop inside its leaf's span, each gate at the centre of the pins that it drives and reads
 proc points_of {net} {

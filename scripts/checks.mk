@@ -53,6 +53,7 @@ outline-bad:
 # Clock trees after the tree build and on the final database, one corner a session, with the final extracted
 # parasitics of the matching corner
 TREES_STAGES ?= cts final
+TREES_FLOW ?= $(FLOW_BUILD)
 TREES_RUN = $(CHECKS_OPENROAD) scripts/check_trees.tcl
 
 trees:
@@ -61,9 +62,9 @@ trees:
 	for stage in $(TREES_STAGES); do \
 	    for corner in slow fast; do \
 	        spef=; \
-	        if [ $$stage = final ]; then spef=$(FLOW_BUILD)/final_$$([ $$corner = slow ] && echo max || echo min).spef; fi; \
+	        if [ $$stage = final ]; then spef=$(TREES_FLOW)/final_$$([ $$corner = slow ] && echo max || echo min).spef; fi; \
 	        echo "Clock trees of $$stage at the $$corner corner"; \
-	        TREES_DB=$(FLOW_BUILD)/$$stage.odb TREES_STAGE=$$stage TREES_CORNER=$$corner TREES_SPEF=$$spef \
+	        TREES_DB=$(TREES_FLOW)/$$stage.odb TREES_STAGE=$$stage TREES_CORNER=$$corner TREES_SPEF=$$spef \
 	            TREES_TABLE=$(CHECKS_BUILD)/trees/$${stage}_$${corner}_gates.txt $(TREES_RUN) | tee $(CHECKS_BUILD)/trees/$${stage}_$$corner.log || failed=1; \
 	    done; \
 	done; \
@@ -71,17 +72,20 @@ trees:
 	exit $$failed
 
 # The match, the axil_clk insertion delay and the SRAM offset must fail at both corners on a copy of the tree database
-# with 20 buffers at the axil_clk root and 10 at the clock pin of u_cur's SRAM
+# with 20 buffers at the axil_clk root and 10 at the clock pin of u_cur's SRAM. The copy is timed on placement
+# estimates, because the buffers' nets are missing from any extraction.
+TREES_BAD_STAGE ?= cts
+
 trees-bad:
 	@mkdir -p $(CHECKS_BUILD)/cases
-	TREES_GOOD_DB=$(FLOW_BUILD)/cts.odb TREES_DB=$(CHECKS_BUILD)/cases/clock_root_buffers.odb \
+	TREES_GOOD_DB=$(TREES_FLOW)/$(TREES_BAD_STAGE).odb TREES_DB=$(CHECKS_BUILD)/cases/clock_root_buffers.odb \
 	    $(CHECKS_OPENROAD) tests/cases/layout/clock_root_buffers.tcl
 	set -o pipefail; for corner in slow fast; do \
-	    ! TREES_DB=$(CHECKS_BUILD)/cases/clock_root_buffers.odb TREES_STAGE=cts TREES_CORNER=$$corner \
+	    ! TREES_DB=$(CHECKS_BUILD)/cases/clock_root_buffers.odb TREES_STAGE=$(TREES_BAD_STAGE) TREES_CORNER=$$corner \
 	        $(TREES_RUN) | tee $(CHECKS_BUILD)/cases/clock_root_buffers_$$corner.log || exit 1; \
-	    grep "^FAIL cts $$corner tree match:" $(CHECKS_BUILD)/cases/clock_root_buffers_$$corner.log || exit 1; \
-	    grep "^FAIL cts $$corner axil_clk insertion:" $(CHECKS_BUILD)/cases/clock_root_buffers_$$corner.log || exit 1; \
-	    grep "^FAIL cts $$corner u_cur.u_macro/A_CLK offset:" $(CHECKS_BUILD)/cases/clock_root_buffers_$$corner.log || exit 1; \
+	    grep "^FAIL $(TREES_BAD_STAGE) $$corner tree match:" $(CHECKS_BUILD)/cases/clock_root_buffers_$$corner.log || exit 1; \
+	    grep "^FAIL $(TREES_BAD_STAGE) $$corner axil_clk insertion:" $(CHECKS_BUILD)/cases/clock_root_buffers_$$corner.log || exit 1; \
+	    grep "^FAIL $(TREES_BAD_STAGE) $$corner u_cur.u_macro/A_CLK offset:" $(CHECKS_BUILD)/cases/clock_root_buffers_$$corner.log || exit 1; \
 	done
 
 # Clock gate and load-enable duty on the workload, from a yosys netlist of the RTL run under the bench in place of

@@ -3,6 +3,8 @@
 HOLD_BUILD ?= $(CHECKS_BUILD)/hold
 HOLD_FLOW ?= $(FLOW_BUILD)
 HOLD_STAGE_NAMES ?= cts grt routed eco
+HOLD_STAGE_DBS ?= $(foreach stage,$(HOLD_STAGE_NAMES),$(HOLD_FLOW)/$(stage).odb)
+HOLD_FINAL_DB ?= $(HOLD_FLOW)/final.odb
 HOLD_RUN = $(CHECKS_OPENROAD) scripts/hold_classes.tcl
 
 .PHONY: hold-classes hold-classes-bad
@@ -11,8 +13,8 @@ HOLD_RUN = $(CHECKS_OPENROAD) scripts/hold_classes.tcl
 # database that holds it. A warning or error while reading the database, the Liberty or the SPEF fails the check.
 hold-classes:
 	@mkdir -p $(HOLD_BUILD)
-	set -o pipefail; HOLD_DB=$(HOLD_FLOW)/final.odb HOLD_SPEF=$(HOLD_FLOW)/final_min.spef \
-	    HOLD_STAGES='$(foreach stage,$(HOLD_STAGE_NAMES),$(HOLD_FLOW)/$(stage).odb)' \
+	set -o pipefail; HOLD_DB=$(HOLD_FINAL_DB) HOLD_SPEF=$(HOLD_FLOW)/final_min.spef \
+	    HOLD_STAGES='$(HOLD_STAGE_DBS)' \
 	    HOLD_TABLE=$(HOLD_BUILD)/hold_classes.txt $(HOLD_RUN) | tee $(HOLD_BUILD)/hold_classes.log
 	@grep '^\(PASS\|FAIL\)' $(HOLD_BUILD)/hold_classes.log
 	@messages=$$(grep -o '^\[\(WARNING\|ERROR\) [A-Z]*-[0-9]*\]' $(HOLD_BUILD)/hold_classes.log | sort | uniq -c | xargs); \
@@ -21,13 +23,13 @@ hold-classes:
 # The check must fail on a copy of the final database with every hold cell bypassed, and on a missing SPEF
 hold-classes-bad:
 	@mkdir -p $(HOLD_BUILD)/cases
-	HOLD_GOOD_DB=$(HOLD_FLOW)/final.odb HOLD_DB=$(HOLD_BUILD)/cases/removed_hold_cells.odb \
+	HOLD_GOOD_DB=$(HOLD_FINAL_DB) HOLD_DB=$(HOLD_BUILD)/cases/removed_hold_cells.odb \
 	    $(CHECKS_OPENROAD) tests/cases/hold/removed_hold_cells.tcl
 	set -o pipefail; ! HOLD_DB=$(HOLD_BUILD)/cases/removed_hold_cells.odb HOLD_SPEF=$(HOLD_FLOW)/final_min.spef \
 	    HOLD_STAGES= HOLD_TABLE=$(HOLD_BUILD)/cases/removed_hold_cells.txt $(HOLD_RUN) \
 	    | tee $(HOLD_BUILD)/cases/removed_hold_cells.log
 	grep '^FAIL hold classes: no cell named hold<N>' $(HOLD_BUILD)/cases/removed_hold_cells.log
-	set -o pipefail; ! HOLD_DB=$(HOLD_FLOW)/final.odb HOLD_SPEF=$(HOLD_BUILD)/cases/missing.spef \
+	set -o pipefail; ! HOLD_DB=$(HOLD_FINAL_DB) HOLD_SPEF=$(HOLD_BUILD)/cases/missing.spef \
 	    HOLD_STAGES= HOLD_TABLE=$(HOLD_BUILD)/cases/missing_spef.txt $(HOLD_RUN) \
 	    | tee $(HOLD_BUILD)/cases/missing_spef.log
 	grep '^FAIL hold classes: no file $(HOLD_BUILD)/cases/missing.spef' $(HOLD_BUILD)/cases/missing_spef.log

@@ -12,7 +12,10 @@ MACROS = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", 
 
 # fill and frame colors of the picture's layers
 STYLE = {"die": (None, 0x000000), "cells": (0x8fb3e8, 0x8fb3e8), "macros": (0x9a9a9a, 0x404040),
-         "clock": (0xe07000, 0xe07000), "pins": (0xd02020, 0xd02020)}
+         "clock": (0xe07000, 0xe07000), "pins": (0xd02020, 0xd02020), "marked": (0x00a040, 0x006020)}
+
+# Marked cells are drawn 10 um larger on every side, so that single gates show at the picture's scale
+MARK_MARGIN = 10.0
 
 # Fill cells cover the whole core once routed, so they are left out
 FILL = re.compile(r"sg13g2_(fill|decap)_")
@@ -54,9 +57,12 @@ def read(source):
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: layout_png.py DESIGN.def OUT.png")
+    if len(sys.argv) not in (3, 4):
+        raise SystemExit("usage: layout_png.py DESIGN.def OUT.png [MARKED_CELLS.txt]")
     source, target = sys.argv[1], sys.argv[2]
+    marked = set()
+    if len(sys.argv) == 4:
+        marked = {line.strip() for line in open(sys.argv[3]) if line.strip() and not line.startswith("#")}
     die, placed, pins = read(source)
     sizes = lef_sizes()
 
@@ -65,8 +71,14 @@ def main():
     picture.dbu = 0.001
     cell = picture.create_cell("dhz")
     layers = {name: picture.layer(index + 1, 0) for index, name in enumerate(STYLE)}
-    counts = {"cells": 0, "clock": 0, "macros": 0}
+    counts = {"cells": 0, "clock": 0, "macros": 0, "marked": 0}
     for name, master, x, y, orient in placed:
+        if name.replace("\\", "") in marked:
+            width, height = sizes[master]
+            box = db.DBox(x - MARK_MARGIN, y - MARK_MARGIN, x + width + MARK_MARGIN, y + height + MARK_MARGIN)
+            cell.shapes(layers["marked"]).insert(box)
+            counts["marked"] += 1
+            continue
         if master not in sizes or FILL.match(master):
             continue
         width, height = sizes[master]
@@ -79,6 +91,8 @@ def main():
         counts[kind] += 1
     if counts["cells"] == 0 or counts["macros"] == 0:
         raise SystemExit(f"layout_png: {source} has {counts['cells']} cells and {counts['macros']} macros")
+    if counts["marked"] != len(marked):
+        raise SystemExit(f"layout_png: {counts['marked']} of the {len(marked)} marked cells found in {source}")
     cell.shapes(layers["die"]).insert(db.DBox(*die))
     for x, y in pins:
         cell.shapes(layers["pins"]).insert(db.DBox(x - 3, y - 3, x + 3, y + 3))
@@ -102,8 +116,8 @@ def main():
         iterator.next()
     view.zoom_fit()
     view.save_image(target, 1600, 1160)
-    print(f"layout_png: {counts['cells']} cells, {counts['clock']} clock tree cells and {counts['macros']} macros "
-          f"drawn into {target}")
+    print(f"layout_png: {counts['cells']} cells, {counts['clock']} clock tree cells, {counts['macros']} macros and "
+          f"{counts['marked']} marked cells drawn into {target}")
 
 
 if __name__ == "__main__":

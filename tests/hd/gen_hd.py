@@ -7,7 +7,8 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-sys.path.insert(0, os.path.join(ROOT, "tests", "cases"))
+# HD_SRC names a patched copy of the release files, whose generator and model then write the case
+sys.path.insert(0, os.path.join(os.environ.get("HD_SRC", ROOT), "tests", "cases"))
 
 import gen_cases  # noqa: E402
 

@@ -23,6 +23,10 @@ HEIGHT=720
 PIXELS=$((2 * WIDTH * HEIGHT))
 PIXELS_MAX=$((1 << 21))
 KIT="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref"
+
+# Folder of the RTL, bench, model and case generator: the checkout, or a patched copy such as build/eco/src
+SRC="${HD_SRC:-.}"
+export HD_SRC="$SRC"
 SRAM="$KIT/sg13g2_sram/verilog"
 TIME_LIMIT="${HD_TIME_LIMIT:-3600}"
 
@@ -58,8 +62,8 @@ SOLVER_BOUND=$(sed -n 's/^Solver bound per block  *\([0-9][0-9]*\) cycles.*/\1/p
 SOLVER_BUDGET=$(sed -n 's/^Solver budget per block  *\([0-9][0-9]*\) cycles.*/\1/p' doc/plan.rst | head -n 1)
 
 # sources of the case and of the bench, for the staleness checks
-GEN_SOURCES=(tests/hd/gen_hd.py tests/cases/gen_cases.py model/*.py rtl/dhz.v)
-BENCH_SOURCES=(tb/dhz_tb.sv tb/models/sg13g2_slgcp_1.v tests/hd/run.sh)
+GEN_SOURCES=(tests/hd/gen_hd.py "$SRC"/tests/cases/gen_cases.py "$SRC"/model/*.py "$SRC"/rtl/dhz.v)
+BENCH_SOURCES=("$SRC"/tb/dhz_tb.sv tb/models/sg13g2_slgcp_1.v tests/hd/run.sh)
 
 # true when the first file exists and is newer than all the others
 newer_than() {
@@ -288,7 +292,7 @@ build_bench() {
         options=(--threads "$THREADS" -Wno-SPECIFYIGN)
         source="netlist $netlist, $CELLS cell models"
     else
-        design=(rtl/*.v tb/models/sg13g2_slgcp_1.v)
+        design=("$SRC"/rtl/*.v tb/models/sg13g2_slgcp_1.v)
         inputs=("${design[@]}")
         source="RTL"
     fi
@@ -318,7 +322,7 @@ build_bench() {
             "$SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
             "$SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
             "$SRAM/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-            tb/dhz_tb.sv > "$log" 2>&1; then
+            "$SRC"/tb/dhz_tb.sv > "$log" 2>&1; then
         grep -m 5 '%Error' "$log"
         echo "$TAG: FAIL the bench does not build, see $log"
         return 1
