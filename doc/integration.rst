@@ -24,9 +24,9 @@ skew added to the uncertainty between the two clocks. The block's Liberty model
 does not show these internal paths, so the chip's own timing cannot find a
 violation of this limit: check the pin skew explicitly.
 
-The mean insertion delay from each pin to the registers of release 1.1, from
-the final stage of run 34 on its final extraction (runs/11-rtl-timing.rst),
-is given below. Budget the chip's own tree against these figures. The SRAM
+The mean insertion delay from each pin to the registers of release 1.2, from
+the ECO's final database of run 37 on its final extraction
+(runs/12-bypass-eco.rst), is given below. Budget the chip's own tree against these figures. The SRAM
 clock pins are clocked early on purpose, 0 to 0.4 ns before the registers'
 mean at the slow corner (doc/plan.rst, Clock trees); that offset is inside
 the block and needs nothing from the chip.
@@ -35,11 +35,12 @@ the block and needs nothing from the chip.
 Clock          Slow corner  Fast corner
 ============== ============ ============
 ``clk``        2.063 ns     0.821 ns
-``axil_clk``   2.051 ns     0.839 ns
+``axil_clk``   2.054 ns     0.840 ns
 ============== ============ ============
 
-Release 1.0 had 2.103 and 2.158 ns at the slow corner and 0.844 and 0.882 ns
-at the fast one.
+Release 1.1 had the same figures for ``clk`` and 2.051 and 0.839 ns for
+``axil_clk``. Release 1.0 had 2.103 and 2.158 ns at the slow corner and 0.844
+and 0.882 ns at the fast one.
 
 In scan shift both clocks run at 25 MHz (40 ns), with the same pins and the
 same pin skew limit.
@@ -139,8 +140,9 @@ ring                        Metal5 and TopMetal1, 5.0 um wide, 2.0 um apart,
 
 On the bench's sustained workload (two 128x96 frames at 8.333 ns, a pixel
 accepted in 47% of the cycles, as in the 1280x720 stream at 60 frames a
-second) the block draws 24.32 mW at the typical corner in release 1.1 (run
-35), against 46.91 mW in release 1.0.
+second) the block draws 24.32 mW at the typical corner in release 1.2 (run 38), as in
+release 1.1 (run 35), against 46.91 mW in release 1.0. The power of a bypassed frame was not
+measured.
 Idle blanking costs little: the pixel path, the transmission unit and the
 solver clock only while they hold work.
 
@@ -177,12 +179,14 @@ are static in each mode. Eight chains, each from ``scan_in[i]`` to
 Chains     Clock        Length (flip-flops)
 ========== ============ ===================================================
 0          ``clk``      963
-1 to 6     ``clk``      964 each
-7          ``axil_clk`` 126
+1, 2, 5, 6 ``clk``      964 each
+3, 4       ``clk``      965 each
+7          ``axil_clk`` 127
 ========== ============ ===================================================
 
-Shift at 25 MHz on both clocks. Shift the longest chain with 964 cycles and
-more; chain 7 comes out after 126. The chains are stitched in placement order.
+Shift at 25 MHz on both clocks. Shift the longest chain with 965 cycles and
+more; chain 7 comes out after 127. Release 1.1 had 964 flops in chains 3 and 4
+and 126 in chain 7; the ECO of release 1.2 added one flop to each. The chains are stitched in placement order.
 ``views/dhz_chains.txt`` lists every chain's flip-flops in shift order.
 
 Constraints
@@ -213,7 +217,9 @@ itself:
 Views
 -----
 
-``make views`` builds into ``build/flow/views``, from the routed database: the GDS, the LEF abstract,
+The views of release 1.2 are built by ``make eco`` into ``build/eco/flow/views``,
+from the ECO's final database, and ``make views`` builds release 1.1's into
+``build/flow/views``. Both sets hold the GDS, the LEF abstract,
 Liberty timing models at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
 corners, the scan-inserted netlist, the parasitics (SPEF), the constraints
 (SDC) and the pin order. Each Liberty model is written in a session of its

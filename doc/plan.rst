@@ -1389,6 +1389,24 @@ same simulation as ``collisions`` (``+test=collisions +then=extremes``), and
 passes, the testbench asserts both resets and starts the second from the
 register defaults.
 
+The patched bench of release 1.2 (``eco/bypass.patch``, run by
+``signoff/dhz_bypass.toml``) keeps these runs with BYPASS at 0. It accepts ID
+version 0x02, ``collisions`` probes 0x044 instead of 0x02C and tests BYPASS,
+and two runs go on with a second case:
+
+================= ===============================================================
+Run               Covers
+================= ===============================================================
+``bypass``        after ``receiver``: BYPASS default, ID, restored and bypassed
+                  64x96 frames back to back in both banks, one under a 300-cycle
+                  output stall, a restored frame after bypassed ones against the
+                  model, a register reset inside a bypassed frame, BYPASS
+                  written on the start-of-frame edge and one edge later, and a
+                  core reset, which keeps BYPASS
+``low_floor``     after ``aborted``: pixels under floors of 5, 3 and 0, whose
+                  normal forms have 6 to 8 leading zeros
+================= ===============================================================
+
 A 1280x720 frame pair with lines back to back runs outside the sign-off bench
 (``make hd``) and prints the same figures. The unit benches in ``tests/unit``
 compare each unit with the model on its own.
