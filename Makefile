@@ -91,7 +91,7 @@ signoff: gds views $(FLOW_BUILD)/1_synth.v eco
 	exit $$status
 
 # own checks of the release 1.2 database and RTL
-eco-checks: eco-own-checks eco-touched eco-touched-bad compare-eco compare-eco-bad
+eco-checks: eco-own-checks eco-touched eco-touched-bad compare-eco compare-eco-bad eco-xcheck
 
 own-checks: xcheck xcheck-bad hd hd-bad scan-sim scan-sim-bad outline outline-bad trees trees-bad \
     views-load views-load-bad hold-classes hold-classes-bad hd-netlist hd-netlist-bad bench-w1c-bad \

@@ -115,3 +115,8 @@ eco-touched-bad:
 	    TOUCHED_TABLE=$(ECO_BUILD)/checks/cases/touched_margin.txt $(TOUCHED_RUN) \
 	    | tee $(ECO_BUILD)/checks/cases/touched_margin.log
 	grep '^FAIL touched paths: setup slack' $(ECO_BUILD)/checks/cases/touched_margin.log
+
+# The four-state reset check on the patched RTL, which reads ID version 0x02
+.PHONY: eco-xcheck
+eco-xcheck:
+	XCHECK_RTL=$(ECO_SRC)/rtl XCHECK_VERSION=2 XCHECK_BUILD=$(ECO_BUILD)/checks/xcheck CANDIDATES=$(CANDIDATES) bash tests/xcheck/run.sh

@@ -4,6 +4,7 @@
 module dhz_xcheck_tb;
 
     parameter int CANDIDATES = 4;
+    parameter int VERSION = 1;
 
     localparam real PERIOD_NS = 8.333;
     localparam real DRIVE_DELAY = 0.4;
@@ -30,7 +31,7 @@ module dhz_xcheck_tb;
     localparam logic [11:0] REG_UNUSED = 12'h02C;
     localparam logic [11:0] REG_SOLVER_MAX = 12'h030;
     localparam logic [11:0] REG_HOLD_COUNT = 12'h034;
-    localparam logic [31:0] ID_VALUE = {16'h4448, 8'h01, 8'(CANDIDATES)};
+    localparam logic [31:0] ID_VALUE = {16'h4448, 8'(VERSION), 8'(CANDIDATES)};
 
     // every readable address and its value after both resets (doc/interface.rst)
     localparam int REGS = 14;

@@ -6,6 +6,8 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 BUILD="${XCHECK_BUILD:-build/xcheck}"
+RTL="${XCHECK_RTL:-rtl}"
+VERSION="${XCHECK_VERSION:-1}"
 SRAM="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 TIME_LIMIT=120
 CANDIDATES="${CANDIDATES:-$(sed -n 's/.*parameter *CANDIDATES *= *\([0-9]*\).*/\1/p' rtl/dhz.v | head -n 1)}"
@@ -18,7 +20,7 @@ simulate() {
     local code
     mkdir -p "$folder"
     if ! iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -Wno-timescale -s dhz_xcheck_tb \
-            -P "dhz_xcheck_tb.CANDIDATES=$CANDIDATES" -o "$folder/sim.vvp" \
+            -P "dhz_xcheck_tb.CANDIDATES=$CANDIDATES" -P "dhz_xcheck_tb.VERSION=$VERSION" -o "$folder/sim.vvp" \
             "$@" \
             "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
             "$SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
@@ -61,7 +63,7 @@ judge() {
 }
 
 run_good() {
-    local files=(rtl/*.v)
+    local files=("$RTL"/*.v)
     simulate "$BUILD" "${files[@]}" || return 1
     judge "$BUILD/run.log"
 }
