@@ -241,17 +241,17 @@ picture and README of release 1.1 (commit ``ba5b58b``, runs 34 to 36).
 ===== ======== ============================================ ============================================ ===========================================
 ID    Severity Failing case                                 Fix                                          Covered by
 ===== ======== ============================================ ============================================ ===========================================
-R11-1 low      The release run of 1.1 (run 35) was made in  A release run is made in a checkout with the The release run of 1.2 (runs/12-bypass-
-               a clone with no locked folder beside it, so  locked folder beside it, so that its own     eco.rst), whose verdict lists ``lock`` as
-               its verdict left ``lock`` not applicable and verdict includes ``lock``.                   passed.
-               the lock comparison came from a separate
+R11-1 low      The release run of 1.1 (run 35) was made in  A release run is made in a checkout with the Run 40, the release run of 1.2 in a
+               a clone with no locked folder beside it, so  locked folder beside it, so that its own     checkout beside the locked folder: ``lock``
+               its verdict left ``lock`` not applicable and verdict includes ``lock``.                   passed in the verdicts of both
+               the lock comparison came from a separate                                                  configurations.
                ``signoff lock``.
-R11-2 medium   The mutant at ``dhz_recover.v:239`` (the     The patched bench of release 1.2 gains the   A mutated copy of the patched RTL fails
-               floor's ``count_zeros`` item for five        case ``low_floor`` (run ``aborted``, then    ``low_floor`` at pixel 4096 and passes
-               leading zeros stuck at 1) survives the top-  ``low_floor``): pixels under floors of 5, 3  every other run; the unmutated RTL passes.
-               level bench. The recovery unit bench catches and 0, whose normal forms have 6 to 8        The sign-off draw of ``dhz_bypass`` is in
-               it, but the sign-off draw judges the top-    leading zeros.                               runs/12-bypass-eco.rst.
-               level bench only.
+R11-2 medium   The mutant at ``dhz_recover.v:239`` (the     The patched bench of release 1.2 gains the   The sign-off draw of ``dhz_bypass`` in run
+               floor's ``count_zeros`` item for five        case ``low_floor`` (run ``aborted``, then    40 catches it (mutant 109,
+               leading zeros stuck at 1) survives the top-  ``low_floor``): pixels under floors of 5, 3  ``dhz_recover.v:242`` of the patched RTL)
+               level bench. The recovery unit bench catches and 0, whose normal forms have 6 to 8        in run ``aborted``, then ``low_floor``. A
+               it, but the sign-off draw judges the top-    leading zeros.                               mutated copy fails that run at pixel 4096
+               level bench only.                                                                         and passes every other.
 R11-3 low      Releases 1.0 and 1.1 hold no spare cells, so None in release 1.2, which changes base      Not covered. Release 1.2 is a base-layer
                any change after tape-out needs new base     layers under the frozen placement. Spare     ECO, and doc/release.rst says so.
                layers.                                      cells are a separate job.

@@ -1475,6 +1475,10 @@ bench (``tests/unit/recovery``, floors 0, 1 and random values) fails on it:
 run by hand on a copy of the RTL with that case item matching every input, it
 gave 6,374 failed checks in ``tb_recover`` under Verilator and Icarus. Why
 the locked bench's cases with a floor of 0 do not show it was not traced.
+The patched bench of release 1.2 catches it with ``low_floor``, whose floors
+of 5 and 3 leave pixels under a floor with 6 and 7 leading zeros (mutant 109
+of the ``dhz_bypass`` draw in run 40). That draw catches 30 of 30 and 17 of
+20, and its three survivors are the first three above.
 
 Other checks outside the sign-off command are a four-state reset simulation in
 Icarus (``make xcheck``), a scan shift simulation through every chain of the

@@ -5,6 +5,96 @@ Each release is named by its commit; the repository carries no tags. A
 release is built by ``make signoff FLOW_THREADS=8`` in a clean checkout of
 its commit.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 174e3db. It adds the restoration bypass, BYPASS at
+0x02C (doc/interface.rst), as an ECO on release 1.1's final database, and
+changes nothing else at the ports and registers but the ID version (0x02). Its
+release run is run 40 (runs/12-bypass-eco.rst): ``make signoff FLOW_THREADS=8
+SIGNOFF_FLAGS=--record`` in a clean checkout of 174e3db with the locked
+folder beside it, on the build of run 37, whose stages it found up to date by
+content. It gave ``SIGNOFF PASS dhz: 29 passed`` (``lock`` included) on release 1.1's rebuilt database, with its record of runs/signoff.csv unchanged, and ``SIGNOFF OPEN dhz_bypass (not signed off): 29 passed; open: goals`` on the ECO's database. Every own check of both databases passed, and each bad input failed. ``make eco-xcheck`` (commit 23785c4, after the release commit) was run on its own and passed. This note and the run record were committed
+after run 40 and change no input of the build.
+
+The change
+~~~~~~~~~~
+
+- ``rtl/``, the flow's stages and release 1.1's configuration are unchanged,
+  so ``make`` rebuilds release 1.1's database and ``signoff/dhz.toml`` still
+  passes on it. The RTL is locked beside the limits.
+- ``eco/bypass.patch`` holds the RTL, model, bench and case generator of 1.2.
+  ``make eco-src`` applies it to a copy in ``build/eco/src`` and writes the
+  three cases that it changes (``collisions``, ``bypass``, ``low_floor``).
+- The bypass bit is copied into the setting banks at the start-of-frame
+  pixel and selected by the pixel's frame parity in recovery stage 4, which
+  then loads a transmission above 1.0, so stage 5 limits it to exactly 1.0
+  and every pixel leaves with its input color.
+- ``flow/eco_bypass.tcl`` (``make eco-stage``) builds the cones of the three
+  new and five changed registers into release 1.1's final database: 24 cells,
+  each in the fill run nearest to its nets, no start cell moved or removed, no
+  clock cell added. The flops join chains of their own clock, which grow to
+  965 flops at most.
+- ``signoff/dhz_bypass.toml`` signs off the ECO with the same limits, its own
+  design file (``eco/design.json``), a ``frozen`` table against release 1.1's
+  final database and goals from the cones (doc/plan.rst, Release 1.2 ECO).
+- The patched bench keeps every run of 1.1 with BYPASS at 0, accepts the ID
+  version 0x02 and probes 0x044 instead of 0x02C in ``collisions``. Run
+  ``receiver`` goes on with ``bypass`` and run ``aborted`` with
+  ``low_floor``, which shows the release 1.1 mutant survivor of
+  ``dhz_recover.v:239``.
+- New own checks: ``make eco-own-checks`` (the release 1.1 checks on the ECO's
+  database), ``eco-touched``, ``compare-eco``, each with its bad input, in
+  ``make eco-checks``. New report: ``make bypass-slack``.
+
+Results
+~~~~~~~
+
+======================================= ================== ==================
+Figure                                  Release 1.1        Release 1.2
+======================================= ================== ==================
+setup, ``func`` / ``shift``, slow       +0.154 / +3.936 ns +0.154 / +3.933 ns
+hold, ``func`` / ``shift``, fast        +0.091 / +0.092 ns +0.091 / +0.092 ns
+power, workload, typical corner         24.32 mW           24.32 mW
+cell area                               1.0477e6 um2       1.0481e6 um2
+static IR drop, worst rail              0.118%             0.118%
+flops                                   6,873              6,876
+longest scan chain                      964                965
+hold cells                              413                413
+``clk`` skew, slow                      0.243 ns           0.243 ns
+coverage, lines / branches              99.70% / 99.38%    99.70% / 99.38%
+mutants, sign-off draw                  30 of 30, 16 of 20 30 of 30, 17 of 20
+ECO: cells added / removed / resized    n/a                24 / 0 / 0
+ECO: cells moved, nets rerouted         n/a                0, 108 (goal 69)
+bench figures                           1000, 11, 2, 276   1000, 11, 2, 276
+======================================= ================== ==================
+
+The bench figures are pixels per kcycle, latency, pass-through and solver
+cycles; the input holds none. Both columns come from run 40, and the release
+1.1 figures equal those of run 35. DRC, LVS, antennas, equivalence with the
+patched synthesis, ``frozen`` and the power and area goals passed for
+release 1.2.
+
+Open items
+~~~~~~~~~~
+
+- ``dhz_bypass:goals:nets_rerouted`` stays in signoff/pending: 108 nets have
+  new wires against the 69 of the cones, because the detailed router moved 41
+  neighbouring nets (runs/12-bypass-eco.rst, runs 38 and 39).
+- Bypassed frames are not part of the 1280x720 pair or of ``make
+  compare-eco``, and holds inside a bypassed frame are not tested.
+- Releases 1.0 to 1.2 hold no spare cells.
+- The release 1.1 items below on the flat synthesis, IR feed, SRAM hold cells
+  and equivalence still stand.
+
+Building release 1.1 and 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is built by ``make gds views`` in any checkout from release 1.2
+on, because its RTL and stages are unchanged; ``signoff run
+signoff/dhz.toml`` signs it off with its record. Release 1.0 is built from its
+commit, as below.
+
 Release 1.1
 -----------
 

@@ -41,4 +41,8 @@ Run   Stage        CANDIDATES WNS (ns) TNS (ns)  Hold (ns) Overflow  DRC   Cell 
 34    final        4          +0.045   0.000     +0.080    0         n/a   n/a             11-rtl-timing.rst
 35    sign-off     4          +0.154   0.000     +0.091    0         0     1.0477e+06      11-rtl-timing.rst
 36    sign-off     4          +0.154   0.000     +0.091    0         0     1.0477e+06      11-rtl-timing.rst
+37    final        4          +0.046   0.000     +0.080    0         n/a   n/a             12-bypass-eco.rst
+38    sign-off     4          +0.154   0.000     +0.091    0         0     1.0481e+06      12-bypass-eco.rst
+39    routing      4          n/a      n/a       n/a       n/a       n/a   n/a             12-bypass-eco.rst
+40    sign-off     4          +0.154   0.000     +0.091    0         0     1.0481e+06      12-bypass-eco.rst
 ===== ============ ========== ======== ========= ========= ========= ===== =============== ======================

@@ -18,3 +18,22 @@ dhz,setup_slack_ns,0.154041
 dhz,synth_cells,111753
 dhz,timed_endpoints,31495
 dhz,wire_length_um,3.26787e+06
+dhz_bypass,bench_cycles,52279
+dhz_bypass,bench_input_hold_cycles,0
+dhz_bypass,bench_latency_cycles,11
+dhz_bypass,bench_passthrough_cycles,2
+dhz_bypass,bench_pixels_per_kcycle,1000
+dhz_bypass,bench_solver_cycles,276
+dhz_bypass,cell_area_um2,1.04814e+06
+dhz_bypass,core_area_um2,2.74979e+06
+dhz_bypass,die_area_um2,2.93463e+06
+dhz_bypass,excepted_endpoints,1963
+dhz_bypass,exceptions,10
+dhz_bypass,hold_slack_ns,0.090552
+dhz_bypass,max_delays_ns,48.333
+dhz_bypass,period_ns,8.333
+dhz_bypass,power_mw,24.3222
+dhz_bypass,setup_slack_ns,0.154282
+dhz_bypass,synth_cells,111275
+dhz_bypass,timed_endpoints,31512
+dhz_bypass,wire_length_um,3.27083e+06

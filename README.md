@@ -8,51 +8,62 @@ it goes to the video DMA. It is hardened as one flat IHP SG13G2 block with a
 120 MHz core clock, five SRAM macros and a register interface on a 60 MHz
 clock.
 
-![Routed design](runs/11-routed.png)
+![Routed design](runs/12-routed.png)
 
-The routed database of release 1.1 (run 34): standard cells in blue, the
+The routed database of release 1.2 (run 37): standard cells in blue, the
 clock gates, leaf buffers and tree in orange, the five SRAM macros in grey,
-pins in red.
+pins in red, and the 24 cells of the bypass ECO in green, drawn enlarged.
 
-**Status: release 1.1, signed off.** Release 1.1 (commit ba5b58b) recovers
-power on the release 1.0 outline: 24.32 mW on the sustained workload against
-46.91 mW, with the function and every bench figure unchanged. The release
-run is run 35, `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record` in a
-clean checkout of ba5b58b. It gave `SIGNOFF PASS dhz: 28 passed`, and every
-own check passed with its bad input failing (runs/11-rtl-timing.rst).
-The setup miss of the earlier 1.1 candidate (630e778, run 28: -0.039 ns) was
-closed in the RTL, with the same function: the solver's offset rounding and
-the row accumulator's word add (doc/plan.rst, Timing in the RTL).
+**Status: release 1.2, not signed off.** Release 1.2 adds the restoration
+bypass (BYPASS at 0x02C, doc/interface.rst) as an ECO on release 1.1's final
+database: 24 new cells, no start cell moved or removed, the clock tree kept.
+Its release run is run 40, `make signoff FLOW_THREADS=8
+SIGNOFF_FLAGS=--record` in a clean checkout of 174e3db beside the
+locked folder. It gave `SIGNOFF PASS dhz: 29 passed` (lock included) for release 1.1's rebuilt database and `SIGNOFF OPEN dhz_bypass (not signed off): 29 passed; open: goals` for the ECO's, and every own check of both databases passed with its bad input failing. One goal of the ECO is missed and
+listed in signoff/pending: 108 nets have new wires against the 69 nets of the
+ECO's cones, because the detailed router moved 41 neighbouring nets
+(runs/12-bypass-eco.rst).
 
-Release 1.0 (commit cb8332e, run 12) was signed off with SIGNOFF PASS and
-stays buildable from that commit (doc/release.rst). Releases are named by
-their commits; the repository has no tags.
+Release 1.1 (commit ba5b58b, run 35) is signed off with SIGNOFF PASS, and
+`make` still builds its database, on which the ECO starts. Release 1.0
+(commit cb8332e, run 12) was signed off too and stays buildable from that
+commit (doc/release.rst). Releases are named by their commits; the repository
+has no tags.
 
 ## Targets and results
 
+The figures are those of release 1.2 (`signoff/dhz_bypass.toml` on the ECO's
+database) unless a row says otherwise.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.333 ns at the slow corner, 5% OCV, 250 ps uncertainty | +0.154 ns in `func`, +3.936 ns in `shift` | run 35, `signoff` |
-| Hold | met at the fast corner, 50 ps uncertainty | +0.091 ns in `func`, +0.092 ns in `shift` | run 35, `signoff` |
-| Power, workload | at most 37.5 mW at the typical corner (release 1.1 goal) | 24.32 mW (release 1.0: 46.91 mW) | run 35, `signoff` |
-| Cell area | at most 1,080,510 um2 | 1.0477e6 um2 | run 35, `signoff` |
+| Core clock, setup | 8.333 ns at the slow corner, 5% OCV, 250 ps uncertainty | +0.154 ns in `func`, +3.933 ns in `shift` | run 40, `signoff` |
+| Hold | met at the fast corner, 50 ps uncertainty | +0.091 ns in `func`, +0.092 ns in `shift` | run 40, `signoff` |
+| Power, workload | at most 37.5 mW at the typical corner (release 1.1 goal) | 24.32 mW (release 1.0: 46.91 mW) | run 40, `signoff` |
+| Cell area | at most 1,080,510 um2 | 1.0481e6 um2 (release 1.1: 1.0477e6) | run 40, `signoff` |
+| ECO: frozen design | ports, pins, pin order, outline, placement and clock tree of release 1.1 kept, 3 new sinks | 0 changes beyond the 3 new flops | run 40, `signoff` `frozen` |
+| ECO: cells added, removed, resized, moved | at most 72, 63, 63 and 0 (from the cones) | 24, 0, 0, 0 | run 40, `signoff` `goals` |
+| ECO: nets rerouted | at most 69 (from the cones) | **108, missed** (signoff/pending) | run 40, `signoff` `goals` |
+| ECO: equivalence | the ECO's netlist against the patched RTL's synthesis | passed | run 40, `signoff` `equiv` |
 | Throughput, sustained workload | 1000 pixels per kcycle | 1000 | bench `test=workload` |
 | Pixel latency without backpressure | at most 12 cycles | 11 | bench `test=workload` |
 | Pass-through latency | exactly 2 cycles | 2 | bench `test=workload` |
 | Solver time per block | at most 450 cycles | 276 | bench `test=workload` |
 | Input holds | none | 0 cycles | bench `test=workload` |
 | Outline | 1.4 to 1 from 52% utilization | die 2,027.04 x 1,447.74 um, as release 1.0 | `make outline` |
-| Clock trees | means within 150 ps, skew at most 300 ps, insertion at most 2.4 ns slow and 1.2 ns fast, SRAMs 0 to 0.4 ns early | `clk` skew 0.243 ns (with the ECO's useful skew), `axil_clk` 0.037 ns; insertion `clk` 2.063 / 0.821 ns, `axil_clk` 2.051 / 0.839 ns (slow / fast); SRAMs 0.155 to 0.340 ns early (slow) | run 35, `make trees` on the final extraction |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.38% of branches (release 1.0: 99.4%) | run 35, `signoff` |
-| Mutants | at least 29 of 30 and 16 of 20 (release 1.0) | 30 of 30, 16 of 20 on the sign-off draw | run 35, `signoff` |
-| Function against release 1.0 | every output every cycle, `m_axis_tdata` only while valid | 8 of 8 seeds, 24 million cycles | run 35, `make compare` |
-
-
+| Clock trees | means within 150 ps, skew at most 300 ps, insertion at most 2.4 ns slow and 1.2 ns fast, SRAMs 0 to 0.4 ns early | `clk` skew 0.243 ns; insertion `clk` 2.063 / 0.821 ns, `axil_clk` 2.054 / 0.840 ns (slow / fast) | run 40, `make eco-trees` on the final extraction |
+| Scan | every chain shifts its length | chains of 963 to 965 flops on `clk`, 127 on `axil_clk` | run 40, `make eco-scan-sim` |
+| Coverage | 90% of lines and branches | 99.70% of lines, 99.38% of branches (as release 1.1) | run 40, `signoff` |
+| Mutants | at least 30 of 30 and 16 of 20 (release 1.1) | 30 of 30, 17 of 20 on the sign-off draw | run 40, `signoff` |
+| Function against release 1.1 | every output every cycle with BYPASS at 0, ID version and BYPASS read bits masked | 8 of 8 seeds, 24 million cycles | run 40, `make compare-eco` |
+| 1280x720 pair on the final netlist | bit-exact against the model | 1,843,200 of 1,843,200 pixels bit-exact (patched bench, model and cases) | run 40, `make eco-hd-netlist` |
 
 ## RTL freeze and outline
 
 The RTL of release 1.1 is frozen at commit f332847, the last commit that
-changed `rtl/`. The power report of release 1.0 lifted the freeze of 49e40c9
+changed `rtl/`, and from release 1.2 on it is locked beside the limits: every
+later change of the RTL, model, bench or cases is a patch in `eco/`, which
+make applies to a copy in `build/eco/src`. The power report of release 1.0 lifted the freeze of 49e40c9
 for the gating work (frozen again at 8d53270), and the setup miss of run 28
 lifted that one for two timing changes of the same function: the solver's
 offset rounding (6ae0227) and the row accumulator's word add (f332847). The outline is release 1.0's, which
@@ -68,30 +79,34 @@ offset rounding (6ae0227) and the row accumulator's word add (f332847). The outl
 
 ## Open
 
-* The setup repair of the earlier stages can string `rebuffer*` buffers in
-  chains (25 on near-critical paths in run 22, none in run 34); the ECO
-  takes them out, but the stage that makes them was not changed.
+* `dhz_bypass:goals:nets_rerouted` (signoff/pending): 108 nets have new wires
+  against the 69 nets of the ECO's cones. The detailed router moved 41
+  neighbouring nets, two clock nets and a gate clone's sink net among them,
+  while it cleared the spacing faults of the new wires. A try that kept the
+  wires of the nets that only gained a pin ended with an antenna fault (run
+  39). The trees, the touched paths and sign-off timing still pass.
+* The ECO changes base layers under the frozen placement: releases 1.0 to 1.2
+  hold no spare cells, so a metal-only change is not possible. Spare cells are
+  a separate job.
+* The 1280x720 pair and `make compare-eco` run with BYPASS at 0; bypassed
+  frames are tested by the patched bench alone (run `receiver`, then
+  `bypass`). Holds inside a bypassed frame are not tested, and the power of a
+  bypassed frame was not measured.
 * The flat synthesis maps a unit differently when other RTL changes: the
-  solver change alone moved the worst path into the row accumulator (run 30,
-  -1.8 ns after the tree). `scripts/unit_timing.sh` ranks RTL forms of one
-  unit, but only a layout shows the design's worst path.
-* The release bars passed (run 36: `signoff run --release` on run 35's
-  build and commit, `SIGNOFF PASS dhz: 29 passed`, its record of
-  runs/signoff.csv compared), in a clone without the locked folder, so its
-  lock group had nothing to compare; `signoff lock` passes in the project.
-* Logic cells: 54,192 without buffers and ties in release 1.1
-  (`scripts/count_cells.py` on run 34's synthesized netlist; 111,753 with
-  them), against 54,653 in release 1.0 and the plan's estimate of 32,000. The
-  sign-off size check passes.
+  patched synthesis of release 1.2 kept a register (`u_trans_unit.contrast[32]`)
+  that release 1.1's had merged; equivalence matched it.
+* Logic cells: 54,028 without buffers and ties in the patched synthesis
+  (sign-off `size`), against the plan's estimate of 32,000. The sign-off size
+  check passes.
 * The IR drop is judged with the supply fed over every TopMetal1 strap; the
   chip's bumps and grid are not known (release 1.0, run 14, fed under a
   TopMetal2 grid, differed by 0.03 mV).
-* 221 of the 413 hold cells sit at SRAM inputs (557 of 743 in release 1.0),
-  set by the SRAM model's hold time at the fast corner; the SRAMs' early clock
-  covers part of it (run 35, `make hold-classes`).
-* Mutant survivors of the draw: four. `dhz_recover.v:239` is caught by the
-  recovery unit bench but not by the locked bench; why its cases with a
-  floor of 0 miss it was not traced (doc/plan.rst).
+* 221 of the 413 hold cells sit at SRAM inputs, set by the SRAM model's hold
+  time at the fast corner; the ECO added none.
+* Mutant survivors of the release 1.2 draw: three (`dhz_divider.v:107`,
+  `dhz_rowacc.v:349`, `dhz_solver_core.v:844`). The release 1.1 survivor
+  `dhz_recover.v:239` is caught now, by the patched bench's `low_floor` case
+  (mutant 109 of the draw, run 40).
 * The equivalence check compares with `scan_en` and `test_mode` low and
   leaves the `scan_out` bits out; the scan path is covered by `scan-sim`.
 
@@ -99,8 +114,12 @@ offset rounding (6ae0227) and the row accumulator's word add (f332847). The outl
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run`): model self-tests, the sign-off command on the sources, bench, coverage and mutants, the flow through placement, the early constraint check and the floorplan check with its bad input |
-| `make signoff` | every stage from synthesis to GDS and the views, then `signoff run signoff/dhz.toml` with every group and the own checks side by side; hours. A release run adds `SIGNOFF_FLAGS=--record`, which writes runs/signoff.csv |
+| `make ci` | the test command of CI (`.ci/run`): model self-tests, the sign-off command on the sources, bench, coverage and mutants of both configurations, the flow through placement, the early constraint check and the floorplan check with its bad input |
+| `make signoff` | release 1.1 from synthesis to GDS and the views, the release 1.2 ECO on its database, then `signoff run` on `signoff/dhz.toml` and `signoff/dhz_bypass.toml` one after the other with every group, and the own checks of both databases beside them; hours. A release run adds `SIGNOFF_FLAGS=--record`, which writes runs/signoff.csv |
+| `make eco` | the release 1.2 ECO: the patched copy (`eco-src`), its synthesis (`eco-synth`), the ECO stage on release 1.1's final database (`eco-stage`, `flow/eco_bypass.tcl`), final extraction, GDS and views in `build/eco/flow` |
+| `make eco-checks` | the own checks on the ECO's database and RTL: scan shift, trees, views, hold classes, the 1280x720 pair, the touched paths and `compare-eco`, each with its bad input |
+| `make compare-eco` | the patched RTL against release 1.1 (from git), every output in every cycle, BYPASS kept at 0 and the ID version and BYPASS read bits masked |
+| `scripts/eco_patch.sh FOLDER` | writes `eco/bypass.patch` from an edited copy of the release files |
 | `make gds views` | the flow to the GDS and the hand-off views under `build/flow/views` (GDS, LEF, Liberty slow and fast, netlist, SPEF max and min, SDC `func` and `shift`, pin order, scan chains; doc/integration.rst) |
 | `make own-checks` | the own checks on an existing build: `xcheck`, `hd`, `hd-netlist`, `scan-sim`, `outline`, `trees`, `views-load`, `hold-classes`, `compare`, each with its `-bad` input, and `bench-w1c-bad` |
 | `make compare` | the RTL against the release 1.0 RTL (taken from git at run time), every output in every cycle, `m_axis_tdata` only while valid; needs the full history |
@@ -132,6 +151,7 @@ Python module, and Python 3 with pytest.
 | constraints/ | one SDC per mode and the flow's SDC |
 | flow/ | ORFS synthesis settings and the own stages from floorplan to GDS and views |
 | scripts/ | the floorplan, scan shift, outline, clock tree, views load and hold class checks, the duty, power and SRAM offset reports, the IR feed points, the worst path report, cell count and pictures |
-| signoff/ | the sign-off configuration, its locked limits, the open items, and in ir/ the configuration that `make ir-tm2` writes |
+| eco/ | the release 1.2 patch of the RTL, model, bench and case generator, its design file and make rules |
+| signoff/ | the sign-off configurations of release 1.1 (`dhz.toml`) and 1.2 (`dhz_bypass.toml`), the locked limits, the open items, and in ir/ the configuration that `make ir-tm2` writes |
 | doc/ | specification, interface, integration notes, release note and the review table |
 | runs/ | the run table and a record of each run that decided something |
