@@ -10,23 +10,13 @@ set corner $::env(TOUCHED_CORNER)
 set spef $::env(TOUCHED_SPEF)
 set changes $::env(TOUCHED_CHANGES)
 set margin $::env(TOUCHED_MARGIN)
-foreach file [list $database $spef $changes] {
-    if {![file exists $file]} {
-        fail "no file $file"
-    }
+if {![file exists $changes]} {
+    fail "no file $changes"
 }
 
-# One corner a session: setup at the slow corner, hold at the fast corner
-set check [dict get {slow max fast min} $corner]
-foreach file $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty $file
-}
-read_db $database
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set ::clock_tree_built 1
-read_sdc constraints/dhz_flow.sdc
-read_spef $spef
-set_operating_conditions -analysis_type on_chip_variation
+# Setup at the slow corner, hold at the fast corner, one corner a session
+source scripts/timing_session.tcl
+set check [open_timing $database $corner $spef]
 
 # Nets that the ECO routed again, from its change list
 set block [ord::get_db_block]

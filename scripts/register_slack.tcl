@@ -8,23 +8,9 @@ proc fail {reason} {
 set database $::env(SLACK_DB)
 set corner $::env(SLACK_CORNER)
 set spef $::env(SLACK_SPEF)
-foreach file [list $database $spef] {
-    if {![file exists $file]} {
-        fail "no file $file"
-    }
-}
-
-# One corner a session: setup at the slow corner, hold at the fast corner
-set check [dict get {slow max fast min} $corner]
-foreach file $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty $file
-}
-read_db $database
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set ::clock_tree_built 1
-read_sdc constraints/dhz_flow.sdc
-read_spef $spef
-set_operating_conditions -analysis_type on_chip_variation
+# Setup at the slow corner, hold at the fast corner, one corner a session
+source scripts/timing_session.tcl
+set check [open_timing $database $corner $spef]
 
 # Each register's worst path, the worst first
 set rows {}

@@ -10,23 +10,10 @@ set corner $::env(WORST_CORNER)
 set spef $::env(WORST_SPEF)
 set count $::env(WORST_COUNT)
 set table_file $::env(WORST_TABLE)
-foreach file [list $database $spef] {
-    if {![file exists $file]} {
-        fail "no file $file"
-    }
-}
 
 # Setup at the slow corner, hold at the fast corner, one corner a session
-set check [dict get {slow max fast min} $corner]
-foreach file $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty $file
-}
-read_db $database
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set ::clock_tree_built 1
-read_sdc constraints/dhz_flow.sdc
-read_spef $spef
-set_operating_conditions -analysis_type on_chip_variation
+source scripts/timing_session.tcl
+set check [open_timing $database $corner $spef]
 
 source scripts/path_classes.tcl
 
