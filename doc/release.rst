@@ -80,7 +80,8 @@ Open items
 
 - ``dhz_bypass:goals:nets_rerouted`` stays in signoff/pending: 108 nets have
   new wires against the 69 of the cones, because the detailed router moved 41
-  neighbouring nets (runs/12-bypass-eco.rst, runs 38 and 39).
+  neighbouring nets. The best of three attempts gave 104 (runs/12-bypass-eco.rst,
+  runs 38, 39 and 41).
 - Bypassed frames are not part of the 1280x720 pair or of ``make
   compare-eco``, and holds inside a bypassed frame are not tested.
 - Releases 1.0 to 1.2 hold no spare cells.

@@ -127,6 +127,18 @@ doc/release.rst. ``make eco-xcheck`` came after the release commit (23785c4)
 and was run on its own in the project's build: it passes, and it failed on the
 patched RTL while it still expected ID version 0x01.
 
+Run 41: a free site beside each new cell
+----------------------------------------
+
+A scratch copy of the stage placed each new cell only in a fill run with at
+least one site to spare on each side, so that its pins had room on Metal1 and
+Metal2. The router started from 399 faults, ended with none and no antenna
+fault, and ``signoff run --only frozen`` on its database read
+``nets_rerouted=104`` with every ``frozen`` item passing. Four nets fewer is
+no reason to release the layout again, so release 1.2 keeps run 37's
+database, and the pending row names 104 as the best figure of the three
+attempts (runs 37, 39 and 41).
+
 Own checks on the ECO's database
 --------------------------------
 

@@ -45,4 +45,5 @@ Run   Stage        CANDIDATES WNS (ns) TNS (ns)  Hold (ns) Overflow  DRC   Cell 
 38    sign-off     4          +0.154   0.000     +0.091    0         0     1.0481e+06      12-bypass-eco.rst
 39    routing      4          n/a      n/a       n/a       n/a       n/a   n/a             12-bypass-eco.rst
 40    sign-off     4          +0.154   0.000     +0.091    0         0     1.0481e+06      12-bypass-eco.rst
+41    routing      4          n/a      n/a       n/a       n/a       0     n/a             12-bypass-eco.rst
 ===== ============ ========== ======== ========= ========= ========= ===== =============== ======================

@@ -82,9 +82,10 @@ offset rounding (6ae0227) and the row accumulator's word add (f332847). The outl
 * `dhz_bypass:goals:nets_rerouted` (signoff/pending): 108 nets have new wires
   against the 69 nets of the ECO's cones. The detailed router moved 41
   neighbouring nets, two clock nets and a gate clone's sink net among them,
-  while it cleared the spacing faults of the new wires. A try that kept the
-  wires of the nets that only gained a pin ended with an antenna fault (run
-  39). The trees, the touched paths and sign-off timing still pass.
+  while it cleared the spacing faults of the new wires. Of two more tries, one
+  that kept the wires of the nets that only gained a pin ended with an antenna
+  fault (run 39), and one with a free site beside each new cell gave 104 (run
+  41, not released). The trees, the touched paths and sign-off timing pass.
 * The ECO changes base layers under the frozen placement: releases 1.0 to 1.2
   hold no spare cells, so a metal-only change is not possible. Spare cells are
   a separate job.
