@@ -127,6 +127,7 @@ offset rounding (6ae0227) and the row accumulator's word add (f332847). The outl
 | `make duty`, `make power-table`, `make macro-offset` | reports: gate and load duty on the bench workload, power by class and unit from a sign-off run, the SRAMs' setup and hold slack for their early clock |
 | `make ir-tm2` | the sign-off command's power and IR groups with the supply fed only where TopMetal2 lines 151.2 um apart cross the straps (writes signoff/ir/dhz.toml) |
 | `make worst-paths` | the ten worst setup and hold paths of the final database with their class (a report) |
+| `make bypass-slack` | setup slack of release 1.1's final database at the registers where the bypass select can go (a report) |
 | `make bench`, `make unit` | the testbench runs, the unit benches |
 | `scripts/unit_timing.sh MODULE DIR FILE...` | one module synthesized alone with the flow's recipe and timed at the slow corner without wires, to rank RTL forms of a unit (a report) |
 
