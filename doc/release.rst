@@ -8,14 +8,19 @@ its commit.
 Release 1.2
 -----------
 
-Release 1.2 is commit 174e3db. It adds the restoration bypass, BYPASS at
-0x02C (doc/interface.rst), as an ECO on release 1.1's final database, and
-changes nothing else at the ports and registers but the ID version (0x02). Its
-release run is run 40 (runs/12-bypass-eco.rst): ``make signoff FLOW_THREADS=8
-SIGNOFF_FLAGS=--record`` in a clean checkout of 174e3db with the locked
-folder beside it, on the build of run 37, whose stages it found up to date by
-content. It gave ``SIGNOFF PASS dhz: 29 passed`` (``lock`` included) on release 1.1's rebuilt database, with its record of runs/signoff.csv unchanged, and ``SIGNOFF OPEN dhz_bypass (not signed off): 29 passed; open: goals`` on the ECO's database. Every own check of both databases passed, and each bad input failed. ``make eco-xcheck`` (commit 23785c4, after the release commit) was run on its own and passed. This note and the run record were committed
-after run 40 and change no input of the build.
+Release 1.2 is commit 174e3db. It adds the restoration bypass, BYPASS at 0x02C
+(doc/interface.rst), as an ECO on release 1.1's final database, and changes
+nothing else at the ports and registers but the ID version (0x02). Its release
+run is run 40 (runs/12-bypass-eco.rst): ``make signoff FLOW_THREADS=8
+SIGNOFF_FLAGS=--record`` in a clean checkout of 174e3db with the locked folder
+beside it, on a copy of the build of runs 34 and 37, whose stages it found up
+to date by content. It gave ``SIGNOFF PASS dhz: 29 passed`` (``lock``
+included) on release 1.1's database, with its record of runs/signoff.csv
+unchanged, and ``SIGNOFF OPEN dhz_bypass (not signed off): 29 passed; open:
+goals`` on the ECO's database. Every own check of both databases passed, and
+each bad input failed. Later commits add ``make eco-xcheck`` (23785c4, run on
+its own: it passes), share one timing set-up among three reports, and hold
+this note and the run records; none changes an input of the layout.
 
 The change
 ~~~~~~~~~~

@@ -18,8 +18,12 @@ pins in red, and the 24 cells of the bypass ECO in green, drawn enlarged.
 bypass (BYPASS at 0x02C, doc/interface.rst) as an ECO on release 1.1's final
 database: 24 new cells, no start cell moved or removed, the clock tree kept.
 Its release run is run 40, `make signoff FLOW_THREADS=8
-SIGNOFF_FLAGS=--record` in a clean checkout of 174e3db beside the
-locked folder. It gave `SIGNOFF PASS dhz: 29 passed` (lock included) for release 1.1's rebuilt database and `SIGNOFF OPEN dhz_bypass (not signed off): 29 passed; open: goals` for the ECO's, and every own check of both databases passed with its bad input failing. One goal of the ECO is missed and
+SIGNOFF_FLAGS=--record` in a clean checkout of 174e3db beside the locked
+folder, on a copy of the build in which make found every stage of release 1.1
+and of the ECO up to date by content. It gave `SIGNOFF PASS dhz: 29 passed`
+(lock included) on release 1.1's database and `SIGNOFF OPEN dhz_bypass (not
+signed off): 29 passed; open: goals` on the ECO's, and every own check of both
+databases passed with its bad input failing. One goal of the ECO is missed and
 listed in signoff/pending: 108 nets have new wires against the 69 nets of the
 ECO's cones, because the detailed router moved 41 neighbouring nets
 (runs/12-bypass-eco.rst).
