@@ -114,3 +114,4 @@ include scripts/views.mk
 include scripts/hold.mk
 include tests/w1c.mk
 include scripts/eco_checks.mk
+include scripts/eco_power.mk

@@ -9,7 +9,14 @@ ECO_VIEWS = $(ECO_FLOW)/views
 # Cases whose scenarios the change touches, written again by the patched generator
 ECO_CASES ?= collisions bypass low_floor
 
-BYPASS_SETTINGS = FILL_CELLS RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+# Routing of the changed nets: "reroute" routes them in the database itself, where the detailed router may move
+# neighbouring wires (release 1.2); "held" routes them in a scratch session around every other wire held fixed.
+# The held method's detailed routing stops after BYPASS_HELD_ITERATIONS passes, because in its first trial the
+# fault count stopped falling after ten (33 faults at passes 10 and 11) while each pass took five minutes.
+BYPASS_ROUTING ?= reroute
+BYPASS_HELD_ITERATIONS ?= 12
+
+BYPASS_SETTINGS = FILL_CELLS RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER BYPASS_ROUTING BYPASS_HELD_ITERATIONS
 BYPASS_OPENROAD = $(FLOW_OPENROAD) FLOW_BUILD=$(ECO_FLOW) $(call flow_env,$(BYPASS_SETTINGS))
 eco_run = $(BYPASS_OPENROAD) openroad -exit -no_init -threads $(FLOW_THREADS) -log $(ECO_FLOW)/logs/$(1).log $(2)
 
@@ -29,7 +36,7 @@ eco-synth: eco-src
 
 # Stage stamps
 $(ECO_FLOW)/eco.hash: $(FLOW_BUILD)/final.hash eco-synth eco-force
-	@$(FLOW_HASH) $@ $< $(ECO_SYNTH)/1_synth.v flow/eco_bypass.tcl flow/open_stage.tcl flow/routing.tcl $(FLOW_SDC) -- \
+	@$(FLOW_HASH) $@ $< $(ECO_SYNTH)/1_synth.v $(BYPASS_STAGE_FILES) flow/open_stage.tcl flow/routing.tcl $(FLOW_SDC) -- \
 	    $(call flow_env,$(BYPASS_SETTINGS))
 
 $(ECO_FLOW)/final.hash: $(ECO_FLOW)/eco.hash eco-force
@@ -42,11 +49,39 @@ $(ECO_FLOW)/views.hash: $(ECO_FLOW)/final.hash $(ECO_FLOW)/final.odb $(ECO_FLOW)
 eco-force:
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
 
-# The change, made on release 1.1's final database
+# The change, made on release 1.1's final database. With held wires, the placing step writes the patched design,
+# the changed nets are routed in a scratch session and copied back, and the stage fails if any other net's wires
+# differ from release 1.1's.
+BYPASS_STAGE_FILES = flow/eco_bypass.tcl flow/eco_common.tcl flow/eco_finish.tcl flow/eco_held_route.py \
+    flow/eco_held_final.tcl scripts/held_wires.py
+BYPASS_LEFS = $(foreach name,TECH_LEF SC_LEF ADDITIONAL_LEFS,$(name)='$(call flow_orfs_value,$(name))')
+BYPASS_HELD_WIRES = $(FLOW_OPENROAD) openroad -python -exit scripts/held_wires.py
+
 eco-stage: $(ECO_FLOW)/eco.odb
 $(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco.hash | $(FLOW_BUILD)/final.odb
+	rm -f $@ $(ECO_FLOW)/eco_placed.odb $(ECO_FLOW)/eco_placed.def $(ECO_FLOW)/eco_routed.odb
 	ECO_START=$(FLOW_BUILD)/final.odb ECO_CHAINS=$(FLOW_BUILD)/reports/scan_chains.rpt \
 	    $(call eco_run,eco_bypass,flow/eco_bypass.tcl)
+ifeq ($(BYPASS_ROUTING),held)
+	$(BYPASS_OPENROAD) $(BYPASS_LEFS) openroad -python -exit -threads $(FLOW_THREADS) \
+	    -log $(ECO_FLOW)/logs/eco_held_route.log flow/eco_held_route.py
+	$(call eco_run,eco_held_final,flow/eco_held_final.tcl)
+	set -o pipefail; $(BYPASS_HELD_WIRES) compare --before $(FLOW_BUILD)/final.odb --after $@ \
+	    --changed $(ECO_FLOW)/reports/eco_changed_nets.txt --out $(ECO_FLOW)/reports/eco_held_wires.txt \
+	    | tee $(ECO_FLOW)/logs/eco_held_wires.log || { rm -f $@; exit 1; }
+endif
+
+# The held-wire comparison must fail on a copy of the ECO's database with one held net moved by a track
+BYPASS_MOVED_NET ?= _000235_
+.PHONY: eco-held-wires-bad
+eco-held-wires-bad:
+	@mkdir -p $(ECO_BUILD)/checks/cases
+	$(BYPASS_HELD_WIRES) move --database $(ECO_FLOW)/eco.odb --net '$(BYPASS_MOVED_NET)' \
+	    --out $(ECO_BUILD)/checks/cases/moved_wire.odb
+	set -o pipefail; ! $(BYPASS_HELD_WIRES) compare --before $(FLOW_BUILD)/final.odb \
+	    --after $(ECO_BUILD)/checks/cases/moved_wire.odb --changed $(ECO_FLOW)/reports/eco_changed_nets.txt \
+	    --out $(ECO_BUILD)/checks/cases/moved_wire.txt | tee $(ECO_BUILD)/checks/cases/moved_wire.log
+	grep '^FAIL held wires: $(BYPASS_MOVED_NET) is not in the changed set' $(ECO_BUILD)/checks/cases/moved_wire.log
 
 # Final database, netlist and parasitics, as for release 1.1
 eco-final: $(ECO_FLOW)/final.odb

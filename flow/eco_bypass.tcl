@@ -1,6 +1,7 @@
 # Release 1.2 bypass ECO on release 1.1's final database
 
 source flow/open_stage.tcl
+source flow/eco_common.tcl
 open_stage $::env(ECO_START)
 set ::clock_tree_built 1
 read_sdc constraints/dhz_flow.sdc
@@ -11,7 +12,7 @@ set units [$block getDbUnitsPerMicron]
 set changes [open $reports/eco_changes.txt w]
 puts $changes "# Cells and nets that the bypass ECO changes; written by flow/eco_bypass.tcl"
 
-# Return each signal net's pins and each instance's master and place, to find what the ECO touches
+# Return each signal net's pins, to find what the ECO touches
 proc connections {} {
     set found {}
     foreach net [[ord::get_db_block] getNets] {
@@ -20,13 +21,6 @@ proc connections {} {
         }
         set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
         dict set found [$net getName] [lsort $pins]
-    }
-    return $found
-}
-proc masters {} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set found [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
     return $found
 }
@@ -558,7 +552,7 @@ if {$longest > $maximum} {
     [odb::dbIntProperty_find $block scan_max_length] setValue $longest
 }
 
-# Route again only what the ECO changed
+# Clear the wires of what the ECO changed
 foreach name [dict keys $touched] {
     set wire [[net $name] getWire]
     if {$wire ne "NULL"} {
@@ -566,6 +560,26 @@ foreach name [dict keys $touched] {
     }
     puts $changes "rerouted $name"
 }
+
+# With the held method, the changed nets are routed in a scratch session around every other wire, and
+# flow/eco_held_final.tcl finishes the stage
+if {$::env(BYPASS_ROUTING) eq "held"} {
+    set listing [open $reports/eco_changed_nets.txt w]
+    puts $listing [join [lsort [dict keys $touched]] \n]
+    close $listing
+    close $changes
+    set listing [open $reports/eco_start_cells.txt w]
+    puts $listing $before_insts
+    close $listing
+    write_db $::env(FLOW_BUILD)/eco_placed.odb
+    write_def $::env(FLOW_BUILD)/eco_placed.def
+    exit
+}
+if {$::env(BYPASS_ROUTING) ne "reroute"} {
+    error "unknown routing method $::env(BYPASS_ROUTING)"
+}
+
+# Route the changed nets again in place
 global_route -end_incremental -congestion_report_file $reports/eco_bypass_congestion.rpt
 detailed_route -output_drc $reports/eco_bypass_violations.rpt -verbose 1
 set faults [check_antennas -report_file $reports/eco_bypass_antennas.rpt]
@@ -574,54 +588,4 @@ if {$faults} {
     error "$faults antenna nets after the ECO's routing"
 }
 
-# Fill the sites left over beside the new cells, and connect the supplies
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-
-# Every signal net has wires
-set open_nets 0
-foreach found [$block getNets] {
-    if {[$found getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {[llength [$found getITerms]] + [llength [$found getBTerms]] > 1 && [$found getWire] eq "NULL"} {
-        incr open_nets
-    }
-}
-puts "Signal nets without wires: $open_nets"
-if {$open_nets} {
-    error "$open_nets signal nets are unrouted"
-}
-
-# Summary of the change against the start database
-set after_insts [masters]
-set counts [dict create added 0 removed 0 resized 0 moved 0]
-dict for {name state} $before_insts {
-    if {![dict exists $after_insts $name]} {
-        dict incr counts removed
-        if {[lindex $state 0] ni $::env(FILL_CELLS)} {
-            puts $changes "removed $name"
-        }
-    } elseif {[lindex [dict get $after_insts $name] 0] ne [lindex $state 0]} {
-        dict incr counts resized
-        puts $changes "resized $name [lindex $state 0] -> [lindex [dict get $after_insts $name] 0]"
-    } elseif {[dict get $after_insts $name] ne $state} {
-        dict incr counts moved
-        puts $changes "moved $name"
-    }
-}
-dict for {name state} $after_insts {
-    if {![dict exists $before_insts $name]} {
-        dict incr counts added
-        if {[lindex $state 0] in $::env(FILL_CELLS)} {
-            puts $changes "fill added $name"
-        }
-    }
-}
-puts "ECO against the start database: [dict get $counts added] cells added, [dict get $counts removed] removed,\
-    [dict get $counts resized] resized, [dict get $counts moved] moved, [dict size $touched] nets rerouted"
-close $changes
-report_design_area
-
-write_db $::env(FLOW_BUILD)/eco.odb
+source flow/eco_finish.tcl

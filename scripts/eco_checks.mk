@@ -66,14 +66,76 @@ eco-scan-sim-bad:
 	grep '^FAIL scan chain growth: chain 7 shrank' $(ECO_CHECKS_BUILD)/scan_swapped/growth.log
 	grep '^FAIL scan chain growth: .* flops added' $(ECO_CHECKS_BUILD)/scan_swapped/growth.log
 
-# Clock trees of the final database at both corners
+# Clock trees of the final database at both corners, and the insertion delay of each clock leaf against release
+# 1.1's. A leaf that moves by more than ECO_LEAF_LIMIT ps without gaining or losing a sink needs a line
+# "net corner reason" in ECO_LEAF_REASONS.
+ECO_LEAF_BASE ?= $(FLOW_BUILD)
+ECO_LEAF_REASONS ?= eco/leaf_moves.txt
+ECO_LEAF_LIMIT ?= 5.0
+ECO_LEAF_FILES = $(foreach flow,$(ECO_LEAF_BASE) $(ECO_CHECKS_FLOW),\
+    $(addprefix $(flow)/,final.odb final_max.spef final_min.spef))
+ECO_LEAF_RUN = $(CHECKS_OPENROAD) scripts/leaf_delays.tcl
+ECO_LEAF_MOVES = $(PYTHON) scripts/leaf_moves.py --limit $(ECO_LEAF_LIMIT)
+
 eco-trees:
-	$(call eco_need,$(addprefix $(ECO_CHECKS_FLOW)/,final.odb final_max.spef final_min.spef))
-	+$(ECO_CHECKS_MAKE) TREES_FLOW=$(ECO_CHECKS_FLOW) TREES_STAGES=final trees
+	$(call eco_need,$(ECO_LEAF_FILES))
+	@mkdir -p $(ECO_CHECKS_BUILD)/trees
+	rm -f $(ECO_CHECKS_BUILD)/trees/leaves_*.txt $(ECO_CHECKS_BUILD)/trees/leaf_delays_*
+	+@set -o pipefail; failed=0; \
+	$(ECO_CHECKS_MAKE) TREES_FLOW=$(ECO_CHECKS_FLOW) TREES_STAGES=final trees || failed=1; \
+	for corner in slow fast; do \
+	    spef=final_$$([ $$corner = slow ] && echo max || echo min).spef; \
+	    for side in base eco; do \
+	        flow=$$([ $$side = base ] && echo $(ECO_LEAF_BASE) || echo $(ECO_CHECKS_FLOW)); \
+	        echo "Clock leaves of $$flow/final.odb at the $$corner corner"; \
+	        LEAVES_DB=$$flow/final.odb LEAVES_CORNER=$$corner LEAVES_SPEF=$$flow/$$spef \
+	            LEAVES_TABLE=$(ECO_CHECKS_BUILD)/trees/leaves_$${side}_$$corner.txt $(ECO_LEAF_RUN) \
+	            | tee $(ECO_CHECKS_BUILD)/trees/leaves_$${side}_$$corner.log || failed=1; \
+	    done; \
+	    $(ECO_LEAF_MOVES) --corner $$corner --reasons $(ECO_LEAF_REASONS) \
+	        --before $(ECO_CHECKS_BUILD)/trees/leaves_base_$$corner.txt \
+	        --after $(ECO_CHECKS_BUILD)/trees/leaves_eco_$$corner.txt \
+	        --table $(ECO_CHECKS_BUILD)/trees/leaf_delays_$$corner.txt \
+	        | tee $(ECO_CHECKS_BUILD)/trees/leaf_delays_$$corner.log || failed=1; \
+	done; \
+	grep -h '^\(PASS\|FAIL\)' $(ECO_CHECKS_BUILD)/trees/final_*.log $(ECO_CHECKS_BUILD)/trees/leaves_*.log \
+	    $(ECO_CHECKS_BUILD)/trees/leaf_delays_*.log; \
+	exit $$failed
+
+# The leaf comparison must fail on release 1.1's own slow table with one leaf 10 ps late and another left out, and
+# on a table with a cut row, and must pass the late leaf once it is given a reason
+ECO_LEAF_CASES = $(ECO_CHECKS_BUILD)/cases/leaves
+ECO_LEAF_LATE ?= u_status.status_clk
+ECO_LEAF_LEFT_OUT ?= u_candidates.gclk
 
 eco-trees-bad:
-	$(call eco_need,$(ECO_CHECKS_FLOW)/final.odb)
+	$(call eco_need,$(ECO_CHECKS_FLOW)/final.odb $(ECO_LEAF_BASE)/final.odb $(ECO_LEAF_BASE)/final_max.spef)
 	+$(ECO_CHECKS_MAKE) TREES_FLOW=$(ECO_CHECKS_FLOW) TREES_BAD_STAGE=final trees-bad
+	@mkdir -p $(ECO_LEAF_CASES)
+	rm -f $(ECO_LEAF_CASES)/*.txt
+	set -o pipefail; LEAVES_DB=$(ECO_LEAF_BASE)/final.odb LEAVES_CORNER=slow LEAVES_SPEF=$(ECO_LEAF_BASE)/final_max.spef \
+	    LEAVES_TABLE=$(ECO_LEAF_CASES)/base_slow.txt $(ECO_LEAF_RUN) | tee $(ECO_LEAF_CASES)/base_slow.log
+	awk '$$2 == "$(ECO_LEAF_LATE)" { $$7 += 0.010; $$8 += 0.010; $$9 += 0.010 } { print }' \
+	    $(ECO_LEAF_CASES)/base_slow.txt > $(ECO_LEAF_CASES)/late.txt
+	awk '$$2 != "$(ECO_LEAF_LEFT_OUT)"' $(ECO_LEAF_CASES)/late.txt > $(ECO_LEAF_CASES)/late_left_out.txt
+	awk 'NR == 10 { $$NF = "" } { print }' $(ECO_LEAF_CASES)/base_slow.txt > $(ECO_LEAF_CASES)/cut_row.txt
+	echo "$(ECO_LEAF_LATE) slow moved by the bad case of make eco-trees-bad" > $(ECO_LEAF_CASES)/reasons.txt
+	set -o pipefail; ! $(ECO_LEAF_MOVES) --corner slow \
+	    --before $(ECO_LEAF_CASES)/base_slow.txt --after $(ECO_LEAF_CASES)/late_left_out.txt \
+	    --table $(ECO_LEAF_CASES)/late_left_out_moves.txt | tee $(ECO_LEAF_CASES)/late_left_out.log
+	grep '^FAIL slow leaf $(ECO_LEAF_LATE): moved +10.0 ps' $(ECO_LEAF_CASES)/late_left_out.log
+	grep '^FAIL slow leaf $(ECO_LEAF_LEFT_OUT): missing in' $(ECO_LEAF_CASES)/late_left_out.log
+	! grep '^FAIL' $(ECO_LEAF_CASES)/late_left_out.log \
+	    | grep -v '^FAIL slow leaf \($(ECO_LEAF_LATE)\|$(ECO_LEAF_LEFT_OUT)\|delays\):'
+	set -o pipefail; ! $(ECO_LEAF_MOVES) --corner slow \
+	    --before $(ECO_LEAF_CASES)/base_slow.txt --after $(ECO_LEAF_CASES)/cut_row.txt \
+	    --table $(ECO_LEAF_CASES)/cut_row_moves.txt | tee $(ECO_LEAF_CASES)/cut_row.log
+	grep '^FAIL slow leaf delays: .*cut_row.txt:10: unparsed line' $(ECO_LEAF_CASES)/cut_row.log
+	set -o pipefail; $(ECO_LEAF_MOVES) --corner slow \
+	    --reasons $(ECO_LEAF_CASES)/reasons.txt \
+	    --before $(ECO_LEAF_CASES)/base_slow.txt --after $(ECO_LEAF_CASES)/late.txt \
+	    --table $(ECO_LEAF_CASES)/late_moves.txt | tee $(ECO_LEAF_CASES)/late.log
+	grep '^PASS slow leaf delays: .* 1 moved more than .* 1 explained' $(ECO_LEAF_CASES)/late.log
 
 # Views loaded in a parent. The block's figures are measured again on every run, because nothing here follows the
 # ECO's database, and the bad case keeps a folder of its own so that the two can run at the same time.

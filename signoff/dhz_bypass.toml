@@ -73,18 +73,20 @@ from = ["rst_n", "axil_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that scan controls the resets directly"
 
-# ECO goals, from the cones of the change (doc/plan.rst, Release 1.2 ECO)
+# ECO goals, from the cones of the change as the frozen figures count them (doc/plan.rst, Release 1.2.1 routing):
+# 24 new cells and no antenna diode, since antenna faults are repaired by layer hops; no start cell removed,
+# resized or moved (fill is not counted); 69 nets, the 24 new nets and the 45 that gain or lose a pin
 [[goal]]
 figure = "cells_added"
-max = 72
+max = 24
 
 [[goal]]
 figure = "cells_removed"
-max = 63
+max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 63
+max = 0
 
 [[goal]]
 figure = "cells_moved"
@@ -93,6 +95,7 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 69
+
 # power and cell area as for release 1.1: at least 20% under release 1.0's 46.91 mW, and no more cell area than
 # release 1.0
 [[goal]]
