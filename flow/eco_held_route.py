@@ -140,8 +140,6 @@ def copy_wire(source, target_net, target_block, target_tech):
             break
         if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
             layer = target_tech.findLayer(decoder.getLayer().getName())
-            if decoder.getRule() is not None:
-                fail(f"{target_net.getName()} has a non-default rule")
             if opcode == odb.dbWireDecoder.PATH:
                 encoder.newPath(layer, decoder.getWireType())
             elif opcode == odb.dbWireDecoder.JUNCTION:
@@ -165,7 +163,9 @@ def copy_wire(source, target_net, target_block, target_tech):
         elif opcode == odb.dbWireDecoder.RECT:
             index = decoder.getJunctionId()
             encoder.addRect(*(source.getData(index + offset) for offset in range(4)))
-        elif opcode in (odb.dbWireDecoder.ITERM, odb.dbWireDecoder.BTERM, odb.dbWireDecoder.RULE):
+        elif opcode == odb.dbWireDecoder.RULE:
+            fail(f"{target_net.getName()} has a non-default rule, which is not copied")
+        elif opcode in (odb.dbWireDecoder.ITERM, odb.dbWireDecoder.BTERM):
             continue
         else:
             fail(f"{target_net.getName()}: wire opcode {opcode} is not copied")
