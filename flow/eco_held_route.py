@@ -19,7 +19,8 @@ def fail(text):
     sys.exit(1)
 
 
-# Read the patched design from its DEF, because a session opened on the database crashes once nets turn special
+# Read the patched design from its DEF, since a session opened on the database is reported to crash once nets
+# turn special
 tech = Tech()
 for lef in [os.environ["TECH_LEF"], os.environ["SC_LEF"], *os.environ["ADDITIONAL_LEFS"].split()]:
     tech.readLef(lef)
@@ -108,7 +109,7 @@ def routing_faults():
 design.evalTclString(route)
 faults = routing_faults()
 say(f"Routing faults after detailed routing: {faults}")
-antennas = 0
+antennas = None
 for round in range(1, 4):
     if faults:
         break
@@ -123,7 +124,7 @@ for round in range(1, 4):
 if not faults:
     antennas = int(design.evalTclString(f"check_antennas -report_file {reports}/eco_held_antennas.rpt"))
 say(f"Routing faults left: {faults}")
-say(f"Antenna nets left: {antennas}")
+say(f"Antenna nets left: {'not checked, since routing faults are left' if antennas is None else antennas}")
 
 
 # Return the routed wire of a net in the scratch design, copied into another database's net of the same name
@@ -189,5 +190,7 @@ for name in sorted(changed):
 odb.write_db(patched, os.path.join(build, "eco_routed.odb"))
 say(f"Wires of {copied} changed nets copied into {build}/eco_routed.odb")
 
-if faults or antennas:
-    fail(f"{faults} routing faults and {antennas} antenna nets left on the changed nets")
+if faults:
+    fail(f"{faults} routing faults left on the changed nets")
+if antennas:
+    fail(f"{antennas} antenna nets left on the changed nets")
