@@ -71,17 +71,22 @@ ifeq ($(BYPASS_ROUTING),held)
 	    | tee $(ECO_FLOW)/logs/eco_held_wires.log || { rm -f $@; exit 1; }
 endif
 
-# The held-wire comparison must fail on a copy of the ECO's database with one held net moved by a track
+# The held-wire comparison must fail on a copy of the ECO's database with one held net moved by a track.
+# BYPASS_HELD_BASE may name the routed copy that the held method writes ahead of its closing steps.
 BYPASS_MOVED_NET ?= _000235_
+BYPASS_HELD_BASE ?= $(ECO_FLOW)/eco.odb
 .PHONY: eco-held-wires-bad
 eco-held-wires-bad:
 	@mkdir -p $(ECO_BUILD)/checks/cases
-	$(BYPASS_HELD_WIRES) move --database $(ECO_FLOW)/eco.odb --net '$(BYPASS_MOVED_NET)' \
+	$(BYPASS_HELD_WIRES) compare --before $(FLOW_BUILD)/final.odb --after $(BYPASS_HELD_BASE) \
+	    --changed $(ECO_FLOW)/reports/eco_changed_nets.txt --out $(ECO_BUILD)/checks/cases/held_base.txt
+	$(BYPASS_HELD_WIRES) move --database $(BYPASS_HELD_BASE) --net '$(BYPASS_MOVED_NET)' \
 	    --out $(ECO_BUILD)/checks/cases/moved_wire.odb
 	set -o pipefail; ! $(BYPASS_HELD_WIRES) compare --before $(FLOW_BUILD)/final.odb \
 	    --after $(ECO_BUILD)/checks/cases/moved_wire.odb --changed $(ECO_FLOW)/reports/eco_changed_nets.txt \
 	    --out $(ECO_BUILD)/checks/cases/moved_wire.txt | tee $(ECO_BUILD)/checks/cases/moved_wire.log
 	grep '^FAIL held wires: $(BYPASS_MOVED_NET) is not in the changed set' $(ECO_BUILD)/checks/cases/moved_wire.log
+	grep '^FAIL held wires: 1 held nets changed and 0 lost' $(ECO_BUILD)/checks/cases/moved_wire.log
 
 # Final database, netlist and parasitics, as for release 1.1
 eco-final: $(ECO_FLOW)/final.odb
