@@ -304,3 +304,44 @@ EC-5  medium   BYPASS in the register file is on            Each new flop joins 
                maximum of 964.                              and the chain report is traced from the
                                                             ECO's database.
 ===== ======== ============================================ ============================================ ===========================================
+
+Findings on release 1.2
+-----------------------
+
+These came from the records, scripts and pending list of release 1.2 (commit
+``174e3db``, runs 37 to 41). Rows R12-1 to R12-5 were worked in runs 42 to 46
+(runs/13-held-routing.rst).
+
+===== ======== ============================================ ============================================ ===========================================
+ID    Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ ===========================================
+R12-1 medium   The goal ``nets_rerouted`` (69, the cones'   The held method (``BYPASS_ROUTING=held``)    Run 42: every held net kept and 67 nets
+               nets) is missed with 108 in release 1.2: the routes only the 67 changed nets in a scratch changed, but 31 Metal2 faults at pins of
+               detailed router moved 41 neighbouring nets   session read from the DEF, with every other  new cells whose via sites lie under held
+               while it cleared the new wires, a clock      net held as special wiring, copies their     wires, so the stage stopped. Not closed:
+               trunk (``clknet_5_24_0_clk``), a clock leaf  wires into the patched database, and         release 1.2 stands, and signoff/pending
+               and a gate clone's sink net among them.      compares every held net's wires with release names the four attempts. ``make
+                                                            1.1's, stopping the stage on any difference. eco-held-wires-bad`` (run 46).
+R12-2 low      The goals on cells removed and resized (63   The goals are restated from the cones as the ``signoff`` goals of ``dhz_bypass``. The
+               each) and the allowance in cells added (72   check counts them: 24 added, 0 removed,      restatement came after two trial runs of
+               for 24 cells) counted fill pieces, which the resized and moved, 69 nets, with no antenna  the held method's scripts and before run 42
+               ``frozen`` figures do not count, so they     diode planned, since antenna faults are      (runs/13-held-routing.rst).
+               were looser than the cones.                  repaired by layer hops (doc/plan.rst,
+                                                            Goals).
+R12-3 low      Runs 39 and 41 ran scratch copies of the     Each routing method is a committed script,   Runs 42 to 46 name their commits. Runs 39
+               stage that were not committed, so two        selected by ``BYPASS_ROUTING`` (``reroute``  and 41 stay unrebuildable, and the two
+               recorded attempts cannot be rebuilt.         or ``held``), and each run's record names    trial runs before the held method's first
+                                                            its commit.                                  commit are listed as trials, not attempts.
+R12-4 low      The release run of 1.2 (run 40) started from The release run of 1.2.1 was to start from   Not covered: no release 1.2.1 was made, so
+               a copy of an earlier build, so no release    an empty build folder.                       no release run was made in this job. Run 45
+               run has rebuilt release 1.1's database and                                                rebuilt release 1.2's ECO stage from
+               the ECO from an empty build folder.                                                       release 1.1's database, not from an empty
+                                                                                                         folder.
+R12-5 low      The workload power of a bypassed frame was   ``make eco-bypass-power`` runs the workload  Run 43: 23.62 mW bypassed against 24.32 mW
+               not measured, and the integration notes gave with BYPASS set                              restored on release 1.2's database
+               only the restored workload's power.          (``tests/eco/workload_bypass.py``) and the   (doc/integration.rst), with ``make
+                                                            restored workload on the ECO's final         eco-bypass-power-bad``.
+                                                            netlist, each by the sign-off power check,
+                                                            and tables both by cell class and unit.
+===== ======== ============================================ ============================================ ===========================================
+

@@ -141,8 +141,34 @@ ring                        Metal5 and TopMetal1, 5.0 um wide, 2.0 um apart,
 On the bench's sustained workload (two 128x96 frames at 8.333 ns, a pixel
 accepted in 47% of the cycles, as in the 1280x720 stream at 60 frames a
 second) the block draws 24.32 mW at the typical corner in release 1.2 (run 38), as in
-release 1.1 (run 35), against 46.91 mW in release 1.0. The power of a bypassed frame was not
-measured.
+release 1.1 (run 35), against 46.91 mW in release 1.0.
+
+With BYPASS set, the same workload draws 23.62 mW on release 1.2's final
+netlist, against 24.32 mW restored on the same database (run 43, ``make
+eco-bypass-power``, commit 21a36ee):
+
+================ ========== =========== ==========
+Figure (mW)      Bypassed   Restored    Difference
+================ ========== =========== ==========
+total            23.62      24.32       -0.70
+internal         16.21      16.50       -0.29
+switching        7.40       7.81        -0.41
+clock            11.24      11.24       0.00
+flip-flops       9.57       9.67        -0.11
+logic            2.65       3.24        -0.59
+macros           0.17       0.17        0.00
+================ ========== =========== ==========
+
+Both runs send the same two frames at the same rate, and only the second
+differs, because the first frame after a reset has no coefficients and passes
+unrestored in both. The power table of the run puts 0.10 mW of the saving in
+the recovery unit's cells and 0.59 mW in logic without a unit in its name. A
+one-off trace of that logic to the registers it feeds, which is not part of
+the repository, put 0.58 mW of it in logic that feeds only the recovery unit.
+Statistics,
+transmission, solver, the coefficient memories and the clock tree run as in a
+restored frame, so size the supply for the restored figure. The activity comes
+from a simulation without cell delays, so glitch power is left out of both.
 Idle blanking costs little: the pixel path, the transmission unit and the
 solver clock only while they hold work.
 

@@ -1306,33 +1306,79 @@ Method
    in the shortest such chain. The chains are traced from scan input to scan
    output in the database and written as ``reports/scan_chains.rpt``, and the
    database's recorded maximum chain length is raised to the longest chain.
-#. The nets whose pins changed lose their wires and are routed again by
-   incremental global routing and detailed routing. An antenna fault stops the
-   stage. The gaps beside the new cells are filled again.
+#. The nets whose pins changed lose their wires and are routed again. The
+   make variable ``BYPASS_ROUTING`` selects how (Routing of the changed nets,
+   below). An antenna fault stops the stage. The gaps beside the new cells are
+   filled again.
 #. ``flow/final.tcl`` writes the final database, netlist and extraction, then
    the GDS and the hand-off views follow as for release 1.1.
 #. ``make eco-touched`` times every register pin on a rerouted net: setup at
    the slow corner, hold at the fast corner. The stage adds no repair cell, so
    a miss there stops the release.
 
+Routing of the changed nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``BYPASS_ROUTING=reroute``, the default and release 1.2's method, the
+changed nets are routed by incremental global routing and detailed routing in
+the database itself. The detailed router then moves the wires of neighbouring
+nets, clock nets among them, while it clears the spacing faults of the new
+wires (runs/12-bypass-eco.rst).
+
+With ``BYPASS_ROUTING=held``, every other wire is held as release 1.1 drew it:
+
+#. ``flow/eco_bypass.tcl`` places and connects the cells as above, lists the
+   67 changed nets (the 24 new nets and the existing nets that gain or lose a
+   pin), and writes the patched database and its DEF.
+#. ``flow/eco_held_route.py`` reads the DEF into a scratch session. The sign-off
+   tool's notes (``signoff help closing``, ECOs) report that a session opened
+   on the database crashes here, which was not tried. Every other
+   signal net, clock nets included, is made special, with its routed shapes as
+   special wires, so both routers take them as fixed obstructions. The changed
+   nets are routed there, with at most ``BYPASS_HELD_ITERATIONS`` passes of the
+   detailed router. Antenna faults are repaired by layer hops on those nets
+   alone, and only once the routing is clean. The wires of the changed nets are
+   then copied into the patched database, whose other wires were never touched.
+   A routing or antenna fault left at the end stops the stage.
+#. ``flow/eco_held_final.tcl`` checks the antennas on that database, fills the
+   gaps and writes ``eco.odb``, from which the final database, extraction, GDS
+   and views are written in the ECO's own flow folder.
+#. ``scripts/held_wires.py`` compares every held net's encoded wires with
+   release 1.1's and stops the stage on any difference. ``make
+   eco-held-wires-bad`` shifts one held net by a track and must fail it.
+
+The copy into the patched database takes the place of a database read back
+from a spliced DEF, because such a database loses the block's properties (the
+bus order that the netlist writer reads, the scan chain plan and the
+floorplan's records).
+
 Goals
 ~~~~~
 
-The goals follow from the cones and are checked by ``signoff`` on the ECO's
-database (``signoff/dhz_bypass.toml``):
+The goals follow from the cones, as the ``frozen`` figures count them, and are
+checked by ``signoff`` on the ECO's database (``signoff/dhz_bypass.toml``):
 
 ================== ===== ==========================================================
 Figure             Goal  From
 ================== ===== ==========================================================
-``cells_added``    72    24 cells, each with at most two fill pieces beside it
-``cells_removed``  63    fill only: the ``sg13g2_fill_8`` cells under the 24 cells
-``cells_resized``  63    fill only, cut to the gap beside a new cell
+``cells_added``    24    the 24 cells of the cones; fill is not counted, and no
+                         antenna diode is planned, because antenna faults are
+                         repaired by layer hops
+``cells_removed``  0     no start cell is removed; the fill under the new cells
+                         is not counted
+``cells_resized``  0     no start cell is resized
 ``cells_moved``    0     every start cell keeps its place
 ``nets_rerouted``  69    24 new nets and 45 existing nets that gain or lose a pin
 ================== ===== ==========================================================
 
+Power and cell area keep release 1.1's goals: at most 37.5 mW on the workload
+and 1,080,510 um2. The goals on cells were 72, 63 and 63 in release 1.2, which
+allowed for fill pieces that the ``frozen`` figures do not count. They were
+restated after the first trial runs of the held method and before its recorded
+run (run 42), from the cones and not from any run's figures.
+
 The ``frozen`` table keeps ports, pins, pin order, outline, placement and the
-clock tree, with the three new flops and the removed fill as its exceptions.
+clock tree, with the three new flops as its exceptions.
 
 Verification
 ------------

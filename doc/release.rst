@@ -5,6 +5,31 @@ Each release is named by its commit; the repository carries no tags. A
 release is built by ``make signoff FLOW_THREADS=8`` in a clean checkout of
 its commit.
 
+Release 1.2.1, not made
+-----------------------
+
+Release 1.2.1 was to keep release 1.2's function, patch, cones and cell
+placement, and to route the ECO with every wire outside the cones held as
+release 1.1 drew it, so that the goal of at most 69 rerouted nets is met. The
+held-wire routing is committed as a method of the ECO stage (``make eco
+BYPASS_ROUTING=held``, doc/plan.rst). Its run (run 42, commit 21a36ee, runs/13-held-routing.rst)
+kept all 71,039 held nets and changed only the 67 nets of the cones, but left
+31 Metal2 routing faults: 14 pins of 11 new cells and 3 pins of existing cells
+have their via sites under held Metal2 wires, and the cells were to keep their
+places. The stage stopped there, so no release 1.2.1 was made and release 1.2
+stands. The fourth attempt is named in signoff/pending.
+
+Commits after 174e3db add, beside the held method:
+
+- the ECO goals restated from the cones (24 cells added, none removed,
+  resized or moved, at most 69 rerouted nets; doc/plan.rst, Goals), which
+  release 1.2's figures meet except on rerouted nets;
+- each clock leaf's insertion delay against release 1.1's in ``make
+  eco-trees``, with the moves of release 1.2's leaves explained in
+  ``eco/leaf_moves.txt`` (run 44);
+- the workload power with BYPASS set, ``make eco-bypass-power``: 23.62 mW
+  against 24.32 mW restored on release 1.2's database (run 43).
+
 Release 1.2
 -----------
 
@@ -93,13 +118,17 @@ Open items
 - The release 1.1 items below on the flat synthesis, IR feed, SRAM hold cells
   and equivalence still stand.
 
-Building release 1.1 and 1.0
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Building releases 1.2, 1.1 and 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 is built by ``make gds views`` in any checkout from release 1.2
-on, because its RTL and stages are unchanged; ``signoff run
-signoff/dhz.toml`` signs it off with its record. Release 1.0 is built from its
-commit, as below.
+Release 1.2 is built by ``make signoff FLOW_THREADS=8`` in a clean checkout of
+174e3db. In later checkouts ``make eco FLOW_THREADS=8`` builds the same
+database, because ``BYPASS_ROUTING`` defaults to release 1.2's method (run 45
+rebuilt it from the refactored stage at commit 95e299c), and ``make signoff``
+judges it against the restated goals. Release 1.1 is built by ``make gds
+views`` in any checkout from release 1.2 on, because its RTL and stages are
+unchanged; ``signoff run signoff/dhz.toml`` signs it off with its record.
+Release 1.0 is built from its commit, as below.
 
 Release 1.1
 -----------

@@ -46,4 +46,9 @@ Run   Stage        CANDIDATES WNS (ns) TNS (ns)  Hold (ns) Overflow  DRC   Cell 
 39    routing      4          n/a      n/a       n/a       n/a       n/a   n/a             12-bypass-eco.rst
 40    sign-off     4          +0.154   0.000     +0.091    0         0     1.0481e+06      12-bypass-eco.rst
 41    routing      4          n/a      n/a       n/a       n/a       0     n/a             12-bypass-eco.rst
+42    routing      4          n/a      n/a       n/a       0         31    n/a             13-held-routing.rst
+43    power        4          n/a      n/a       n/a       n/a       n/a   n/a             13-held-routing.rst
+44    trees        4          n/a      n/a       n/a       n/a       n/a   n/a             13-held-routing.rst
+45    final        4          +0.046   0.000     +0.080    0         n/a   n/a             13-held-routing.rst
+46    check        4          n/a      n/a       n/a       n/a       n/a   n/a             13-held-routing.rst
 ===== ============ ========== ======== ========= ========= ========= ===== =============== ======================

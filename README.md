@@ -28,6 +28,14 @@ listed in signoff/pending: 108 nets have new wires against the 69 nets of the
 ECO's cones, because the detailed router moved 41 neighbouring nets
 (runs/12-bypass-eco.rst).
 
+Release 1.2.1 was to route the same ECO with every other wire held, and was
+not made. The held-wire routing (run 42, `make eco-stage BYPASS_ROUTING=held`
+at commit 21a36ee) kept all 71,039 other nets and changed only the 67 nets of
+the cones, but left 31 Metal2 faults at pins of the new cells whose via sites
+lie under held wires, so the stage stopped (runs/13-held-routing.rst).
+Release 1.2 stands, and the goals of `signoff/dhz_bypass.toml` are restated
+from the cones (24 cells added, none removed, resized or moved, 69 nets).
+
 Release 1.1 (commit ba5b58b, run 35) is signed off with SIGNOFF PASS, and
 `make` still builds its database, on which the ECO starts. Release 1.0
 (commit cb8332e, run 12) was signed off too and stays buildable from that
@@ -44,10 +52,11 @@ database) unless a row says otherwise.
 | Core clock, setup | 8.333 ns at the slow corner, 5% OCV, 250 ps uncertainty | +0.154 ns in `func`, +3.933 ns in `shift` | run 40, `signoff` |
 | Hold | met at the fast corner, 50 ps uncertainty | +0.091 ns in `func`, +0.092 ns in `shift` | run 40, `signoff` |
 | Power, workload | at most 37.5 mW at the typical corner (release 1.1 goal) | 24.32 mW (release 1.0: 46.91 mW) | run 40, `signoff` |
+| Power, workload with BYPASS set | none | 23.62 mW, against 24.32 mW restored on the same database | run 43, `make eco-bypass-power` |
 | Cell area | at most 1,080,510 um2 | 1.0481e6 um2 (release 1.1: 1.0477e6) | run 40, `signoff` |
 | ECO: frozen design | ports, pins, pin order, outline, placement and clock tree of release 1.1 kept, 3 new sinks | 0 changes beyond the 3 new flops | run 40, `signoff` `frozen` |
-| ECO: cells added, removed, resized, moved | at most 72, 63, 63 and 0 (from the cones) | 24, 0, 0, 0 | run 40, `signoff` `goals` |
-| ECO: nets rerouted | at most 69 (from the cones) | **108, missed** (signoff/pending) | run 40, `signoff` `goals` |
+| ECO: cells added, removed, resized, moved | at most 24, 0, 0 and 0 (from the cones, restated after run 40) | 24, 0, 0, 0 | run 40, `signoff` `goals` |
+| ECO: nets rerouted | at most 69 (from the cones) | **108, missed** (signoff/pending); the held-wire routing changed 67 but left 31 routing faults (run 42) | run 40, `signoff` `goals` |
 | ECO: equivalence | the ECO's netlist against the patched RTL's synthesis | passed | run 40, `signoff` `equiv` |
 | Throughput, sustained workload | 1000 pixels per kcycle | 1000 | bench `test=workload` |
 | Pixel latency without backpressure | at most 12 cycles | 11 | bench `test=workload` |
@@ -56,6 +65,7 @@ database) unless a row says otherwise.
 | Input holds | none | 0 cycles | bench `test=workload` |
 | Outline | 1.4 to 1 from 52% utilization | die 2,027.04 x 1,447.74 um, as release 1.0 | `make outline` |
 | Clock trees | means within 150 ps, skew at most 300 ps, insertion at most 2.4 ns slow and 1.2 ns fast, SRAMs 0 to 0.4 ns early | `clk` skew 0.243 ns; insertion `clk` 2.063 / 0.821 ns, `axil_clk` 2.054 / 0.840 ns (slow / fast) | run 40, `make eco-trees` on the final extraction |
+| Clock leaves against release 1.1 | a leaf that gains no flop moves by at most 5 ps, or its move is explained | 24 of 1,051 leaves move by 5.1 to 6.1 ps at the slow corner, each explained in eco/leaf_moves.txt (21 below the rerouted trunk `clknet_5_24_0_clk`); none at the fast corner | run 44, `make eco-trees` |
 | Scan | every chain shifts its length | chains of 963 to 965 flops on `clk`, 127 on `axil_clk` | run 40, `make eco-scan-sim` |
 | Coverage | 90% of lines and branches | 99.70% of lines, 99.38% of branches (as release 1.1) | run 40, `signoff` |
 | Mutants | at least 30 of 30 and 16 of 20 (release 1.1) | 30 of 30, 17 of 20 on the sign-off draw | run 40, `signoff` |
@@ -85,18 +95,26 @@ offset rounding (6ae0227) and the row accumulator's word add (f332847). The outl
 
 * `dhz_bypass:goals:nets_rerouted` (signoff/pending): 108 nets have new wires
   against the 69 nets of the ECO's cones. The detailed router moved 41
-  neighbouring nets, two clock nets and a gate clone's sink net among them,
-  while it cleared the spacing faults of the new wires. Of two more tries, one
-  that kept the wires of the nets that only gained a pin ended with an antenna
-  fault (run 39), and one with a free site beside each new cell gave 104 (run
-  41, not released). The trees, the touched paths and sign-off timing pass.
+  neighbouring nets, three clock nets among them, while it cleared the spacing
+  faults of the new wires. Three more attempts missed: keeping the wires of
+  the nets that only gained a pin ended with an antenna fault (run 39), a free
+  site beside each new cell gave 104 (run 41, not released), and routing only
+  the changed nets with every other wire held left 31 routing faults at pins
+  under held Metal2 wires (run 42). Clean held routing needs the new cells
+  placed where no held wire covers a pin, which release 1.2.1 was not to do.
+  The trees, the touched paths and sign-off timing pass on release 1.2.
+* Runs 39 and 41 ran uncommitted copies of the stage and cannot be rebuilt.
+  No release run has yet rebuilt release 1.1 and the ECO from an empty build
+  folder.
 * The ECO changes base layers under the frozen placement: releases 1.0 to 1.2
   hold no spare cells, so a metal-only change is not possible. Spare cells are
   a separate job.
 * The 1280x720 pair and `make compare-eco` run with BYPASS at 0; bypassed
   frames are tested by the patched bench alone (run `receiver`, then
-  `bypass`). Holds inside a bypassed frame are not tested, and the power of a
-  bypassed frame was not measured.
+  `bypass`) and by the bypassed workload of `make eco-bypass-power`. Holds
+  inside a bypassed frame are not tested. The bypassed power (run 43) comes
+  from a zero-delay simulation, like every power figure here, and only the
+  second of its two frames is bypassed.
 * The flat synthesis maps a unit differently when other RTL changes: the
   patched synthesis of release 1.2 kept a register (`u_trans_unit.contrast[32]`)
   that release 1.1's had merged; equivalence matched it.
@@ -122,7 +140,9 @@ offset rounding (6ae0227) and the row accumulator's word add (f332847). The outl
 | `make ci` | the test command of CI (`.ci/run`): model self-tests, the sign-off command on the sources, bench, coverage and mutants of both configurations, the flow through placement, the early constraint check and the floorplan check with its bad input |
 | `make signoff` | release 1.1 from synthesis to GDS and the views, the release 1.2 ECO on its database, then `signoff run` on `signoff/dhz.toml` and `signoff/dhz_bypass.toml` one after the other with every group, and the own checks of both databases beside them; hours. A release run adds `SIGNOFF_FLAGS=--record`, which writes runs/signoff.csv |
 | `make eco` | the release 1.2 ECO: the patched copy (`eco-src`), its synthesis (`eco-synth`), the ECO stage on release 1.1's final database (`eco-stage`, `flow/eco_bypass.tcl`), final extraction, GDS and views in `build/eco/flow` |
-| `make eco-checks` | the own checks on the ECO's database and RTL: scan shift, trees, views, hold classes, the 1280x720 pair, the touched paths and `compare-eco`, each with its bad input |
+| `make eco BYPASS_ROUTING=held` | the ECO with the changed nets routed around every other wire held fixed, in a scratch session; the stage compares every held net's wires with release 1.1's and stops on a difference or a routing fault (`make eco-held-wires-bad` shows the comparison failing) |
+| `make eco-checks` | the own checks on the ECO's database and RTL: scan shift, trees with each clock leaf's insertion delay against release 1.1's, views, hold classes, the 1280x720 pair, the touched paths and `compare-eco`, each with its bad input |
+| `make eco-bypass-power` | the workload with BYPASS set and the restored workload on the ECO's final netlist, each by the sign-off power check, as a table by cell class and unit |
 | `make compare-eco` | the patched RTL against release 1.1 (from git), every output in every cycle, BYPASS kept at 0 and the ID version and BYPASS read bits masked |
 | `scripts/eco_patch.sh FOLDER` | writes `eco/bypass.patch` from an edited copy of the release files |
 | `make gds views` | the flow to the GDS and the hand-off views under `build/flow/views` (GDS, LEF, Liberty slow and fast, netlist, SPEF max and min, SDC `func` and `shift`, pin order, scan chains; doc/integration.rst) |
@@ -157,7 +177,7 @@ Python module, and Python 3 with pytest.
 | constraints/ | one SDC per mode and the flow's SDC |
 | flow/ | ORFS synthesis settings and the own stages from floorplan to GDS and views |
 | scripts/ | the floorplan, scan shift, outline, clock tree, views load and hold class checks, the duty, power and SRAM offset reports, the IR feed points, the worst path report, cell count and pictures |
-| eco/ | the release 1.2 patch of the RTL, model, bench and case generator, its design file and make rules |
+| eco/ | the release 1.2 patch of the RTL, model, bench and case generator, its design file, make rules and the reasons for clock leaf moves |
 | signoff/ | the sign-off configurations of release 1.1 (`dhz.toml`) and 1.2 (`dhz_bypass.toml`), the locked limits, the open items, and in ir/ the configuration that `make ir-tm2` writes |
 | doc/ | specification, interface, integration notes, release note and the review table |
 | runs/ | the run table and a record of each run that decided something |
