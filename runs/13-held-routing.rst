@@ -65,6 +65,15 @@ pins under held vertical Metal2 wires::
     pin D  Metal1 x 1082.795-1083.145   under _013277_                   Metal2 x 1082.78-1082.98
     pin X  Metal1 x 1083.685-1084.165   under scan_enable_tree_1_564_net Metal2 x 1083.74-1083.94
 
+.. image:: 13-held-faults.png
+
+The picture shows ``eco_read_bypass_low`` in run 42's routed copy (window
+1079.6 to 1085.6 um by 1110.6 to 1115.6 um): Metal1 pins in dark blue, held
+Metal2 wires in green, the changed nets' Metal2 in red and the router's faults
+in magenta. It was drawn by ``scripts/held_picture.py`` from the DEF of
+``eco_routed.odb``. A via's pads take the colour of the changed wire that they
+touch, since vias carry no net name in the DEF reader.
+
 The new cells went into fill runs, over which release 1.1 had routed Metal2
 freely. The router's pin access found via access points only
 (``#stdCellValidPlanarAp = 0``), and it places them without regard to routed
