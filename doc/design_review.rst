@@ -316,12 +316,14 @@ These came from the records, scripts and pending list of release 1.2 (commit
 ID    Severity Failing case                                 Fix                                          Covered by
 ===== ======== ============================================ ============================================ ===========================================
 R12-1 medium   The goal ``nets_rerouted`` (69, the cones'   The held method (``BYPASS_ROUTING=held``)    Run 42: every held net kept and 67 nets
-               nets) is missed with 108 in release 1.2: the routes only the 67 changed nets in a scratch changed, but 31 Metal2 faults at pins of
-               detailed router moved 41 neighbouring nets   session read from the DEF, with every other  new cells whose via sites lie under held
-               while it cleared the new wires, a clock      net held as special wiring, copies their     wires, so the stage stopped. Not closed:
-               trunk (``clknet_5_24_0_clk``), a clock leaf  wires into the patched database, and         release 1.2 stands, and signoff/pending
-               and a gate clone's sink net among them.      compares every held net's wires with release names the four attempts. ``make
-                                                            1.1's, stopping the stage on any difference. eco-held-wires-bad`` (run 46).
+               nets) is missed with 108 in release 1.2: the routes only the 67 changed nets in a scratch changed, but 31 Metal2 faults at pins whose
+               detailed router moved 41 neighbouring nets   session read from the DEF, with every other  via sites lie under held wires, so the
+               while it cleared the new wires, a clock      net held as special wiring, copies their     stage stopped. 13 new pins have no Via1
+               trunk (``clknet_5_24_0_clk``), a clock leaf  wires into the patched database, and         site clear of held Metal2, so any routing
+               and a gate clone's sink net among them.      compares every held net's wires with release of this placement changes at least 80 nets.
+                                                            1.1's, stopping the stage on any difference. Not closed: release 1.2 stands, and
+                                                                                                         signoff/pending names the four attempts.
+                                                                                                         ``make eco-held-wires-bad`` (run 46).
 R12-2 low      The goals on cells removed and resized (63   The goals are restated from the cones as the ``signoff`` goals of ``dhz_bypass``. The
                each) and the allowance in cells added (72   check counts them: 24 added, 0 removed,      restatement came after two trial runs of
                for 24 cells) counted fill pieces, which the resized and moved, 69 nets, with no antenna  the held method's scripts and before run 42

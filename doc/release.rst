@@ -16,8 +16,10 @@ BYPASS_ROUTING=held``, doc/plan.rst). Its run (run 42, commit 21a36ee, runs/13-h
 kept all 71,039 held nets and changed only the 67 nets of the cones, but left
 31 Metal2 routing faults: 14 pins of 11 new cells and 3 pins of existing cells
 have their via sites under held Metal2 wires, and the cells were to keep their
-places. The stage stopped there, so no release 1.2.1 was made and release 1.2
-stands. The fourth attempt is named in signoff/pending.
+places. 13 of these pins have no Via1 site clear of held Metal2, each under a
+different held net, so any routing of this placement changes at least 80 nets
+against the goal of 69. The stage stopped there, so no release 1.2.1 was made
+and release 1.2 stands. The fourth attempt is named in signoff/pending.
 
 Commits after 174e3db add, beside the held method:
 

@@ -82,6 +82,22 @@ the wire or the cell moves. Release 1.2's
 router moved the wire, and the cells must keep their places in this job, so
 the faults are not a matter of more passes.
 
+``scripts/held_access.py`` then tried every Via1 site on the 17 pins behind the
+faults, on a 5 nm grid and with either pad, against every held Metal2 shape at
+the 0.21 um spacing, leaving the Metal1 side unchecked::
+
+    eco_read_bypass_low/A | blocked | held Metal2 over the pin: _013555_
+    eco_bypass_select/A1 | open at Via1_XY 993.885 943.365 | held Metal2 over the pin: u_recover.c4_parity
+    13 of 17 pins have no Via1 site whose Metal2 pad clears every held Metal2 shape by 0.21 um
+
+The 13 blocked pins are all on new cells, each under a different held net. The
+router found no planar access point in this design, so any routing of release
+1.2's placement must move at least these 13 nets, and changes at least 80
+nets against the goal of 69. The goal can't be met by routing alone, and the
+new cells would have to move to pins that no held wire covers. The four open
+pins (two of them on existing cells) were left with faults by the router
+itself.
+
 On the copied-back database the held-wire comparison passes, which shows that
 the method itself kept every other wire::
 

@@ -100,8 +100,11 @@ offset rounding (6ae0227) and the row accumulator's word add (f332847). The outl
   the nets that only gained a pin ended with an antenna fault (run 39), a free
   site beside each new cell gave 104 (run 41, not released), and routing only
   the changed nets with every other wire held left 31 routing faults at pins
-  under held Metal2 wires (run 42). Clean held routing needs the new cells
-  placed where no held wire covers a pin, which release 1.2.1 was not to do.
+  under held Metal2 wires (run 42). 13 new pins have no Via1 site clear of
+  held Metal2, each under a different held net, so any routing of release
+  1.2's placement changes at least 80 nets. Meeting the goal needs the new
+  cells placed where no held wire covers a pin, which release 1.2.1 was not
+  to do.
   The trees, the touched paths and sign-off timing pass on release 1.2.
 * Runs 39 and 41 ran uncommitted copies of the stage and cannot be rebuilt.
   No release run has yet rebuilt release 1.1 and the ECO from an empty build
