@@ -1347,6 +1347,11 @@ With ``BYPASS_ROUTING=held``, every other wire is held as release 1.1 drew it:
    release 1.1's and stops the stage on any difference. ``make
    eco-held-wires-bad`` shifts one held net by a track and must fail it.
 
+On release 1.2's placement the held method does not finish (run 42,
+runs/13-held-routing.rst): 13 pins of the new cells have no Via1 site clear of
+the held Metal2 wires above them, so the stage stops with routing faults.
+Release 1.2's database comes from the ``reroute`` method.
+
 The copy into the patched database takes the place of a database read back
 from a spliced DEF, because such a database loses the block's properties (the
 bus order that the netlist writer reads, the scan chain plan and the
