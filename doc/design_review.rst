@@ -309,7 +309,7 @@ Findings on release 1.2
 -----------------------
 
 These came from the records, scripts and pending list of release 1.2 (commit
-``174e3db``, runs 37 to 41). Rows R12-1 to R12-5 were worked in runs 42 to 46
+``174e3db``, runs 37 to 41). Rows R12-1 to R12-5 were worked in runs 42 to 47
 (runs/13-held-routing.rst).
 
 ===== ======== ============================================ ============================================ ===========================================
@@ -334,11 +334,12 @@ R12-3 low      Runs 39 and 41 ran scratch copies of the     Each routing method 
                stage that were not committed, so two        selected by ``BYPASS_ROUTING`` (``reroute``  and 41 stay unrebuildable, and the two
                recorded attempts cannot be rebuilt.         or ``held``), and each run's record names    trial runs before the held method's first
                                                             its commit.                                  commit are listed as trials, not attempts.
-R12-4 low      The release run of 1.2 (run 40) started from The release run of 1.2.1 was to start from   Not covered: no release 1.2.1 was made, so
-               a copy of an earlier build, so no release    an empty build folder.                       no release run was made in this job. Run 45
-               run has rebuilt release 1.1's database and                                                rebuilt release 1.2's ECO stage from
-               the ECO from an empty build folder.                                                       release 1.1's database, not from an empty
-                                                                                                         folder.
+R12-4 low      The release run of 1.2 (run 40) started from The release run of 1.2.1 was to start from   Not covered as asked: no release 1.2.1 was
+               a copy of an earlier build, so no release    an empty build folder.                       made. Run 47 rebuilt release 1.1, the ECO
+               run has rebuilt release 1.1's database and                                                and both sign-off runs from an empty build
+               the ECO from an empty build folder.                                                       folder at commit 63a4e5f with run 40's
+                                                                                                         figures, without --record, so it is not a
+                                                                                                         release run.
 R12-5 low      The workload power of a bypassed frame was   ``make eco-bypass-power`` runs the workload  Run 43: 23.62 mW bypassed against 24.32 mW
                not measured, and the integration notes gave with BYPASS set                              restored on release 1.2's database
                only the restored workload's power.          (``tests/eco/workload_bypass.py``) and the   (doc/integration.rst), with ``make

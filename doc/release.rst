@@ -32,6 +32,11 @@ Commits after 174e3db add, beside the held method:
 - the workload power with BYPASS set, ``make eco-bypass-power``: 23.62 mW
   against 24.32 mW restored on release 1.2's database (run 43).
 
+Run 47, ``make signoff FLOW_THREADS=8`` from an empty build folder at commit
+63a4e5f, rebuilt both databases and gave ``SIGNOFF PASS dhz: 30 passed`` and
+``SIGNOFF OPEN dhz_bypass (not signed off): 30 passed; open: goals``, with
+run 40's figures. It is not a release run.
+
 Release 1.2
 -----------
 

@@ -1,4 +1,4 @@
-Runs 42 to 46: the bypass ECO routed with every other wire held
+Runs 42 to 47: the bypass ECO routed with every other wire held
 ================================================================
 
 Release 1.2 misses its goal on rerouted nets (108 against 69) because the
@@ -198,11 +198,31 @@ comparison passes on run 42's routed copy, and fails on a copy with the held net
     FAIL held wires: _000235_ is not in the changed set and its wires differ
     FAIL held wires: 1 held nets changed and 0 lost, of 71039
 
+Run 47: everything from an empty build folder
+---------------------------------------------
+
+``make signoff FLOW_THREADS=8`` in a clean checkout of 63a4e5f beside the
+locked folder, with an empty build folder and without ``--record``, 137
+minutes. It built release 1.1 from synthesis, the ECO by the ``reroute``
+method, both sign-off runs and every own check of both databases, and make
+exited 0::
+
+    SIGNOFF PASS dhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN dhz_bypass (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+
+``lock`` passed in both. The detailed router's fault counts of release 1.1
+repeat those of the earlier build pass for pass, and the figures equal run 40's:
+``dhz`` setup +0.154 ns, hold +0.091 ns, 24.32 mW, 1.0477e6 um2; ``dhz_bypass``
+setup +0.154 ns, hold +0.091 ns, 24.32 mW, 1.0481e6 um2, cells added, removed,
+resized and moved 24, 0, 0, 0 (the restated goals pass) and ``nets_rerouted``
+108 against 69, the one open item. The leaf comparison gave run 44's lines.
+This is not a release run, so runs/signoff.csv was not written again.
+
 Not done
 --------
 
 No release 1.2.1 was made, and no sign-off run was made on a held-wire
-database. The held method's closing steps (``flow/eco_held_final.tcl``, the
+database. Run 47 is not a release run. The held method's closing steps (``flow/eco_held_final.tcl``, the
 antenna check on the copied wires, fill, final extraction, GDS and views) have
 not run, because no routing came out clean. A way to a clean held routing is to
 place the new cells where no held wire covers a pin, which this job did not

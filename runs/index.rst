@@ -51,4 +51,5 @@ Run   Stage        CANDIDATES WNS (ns) TNS (ns)  Hold (ns) Overflow  DRC   Cell 
 44    trees        4          n/a      n/a       n/a       n/a       n/a   n/a             13-held-routing.rst
 45    final        4          +0.046   0.000     +0.080    0         n/a   n/a             13-held-routing.rst
 46    check        4          n/a      n/a       n/a       n/a       n/a   n/a             13-held-routing.rst
+47    sign-off     4          +0.154   0.000     +0.091    0         0     1.0481e+06      13-held-routing.rst
 ===== ============ ========== ======== ========= ========= ========= ===== =============== ======================

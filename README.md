@@ -107,8 +107,10 @@ offset rounding (6ae0227) and the row accumulator's word add (f332847). The outl
   to do.
   The trees, the touched paths and sign-off timing pass on release 1.2.
 * Runs 39 and 41 ran uncommitted copies of the stage and cannot be rebuilt.
-  No release run has yet rebuilt release 1.1 and the ECO from an empty build
-  folder.
+  Run 47 rebuilt release 1.1, the ECO and both sign-off runs from an empty
+  build folder at commit 63a4e5f (`SIGNOFF PASS dhz`, `SIGNOFF OPEN
+  dhz_bypass` on the same goal, figures as run 40), but it is not a release
+  run.
 * The ECO changes base layers under the frozen placement: releases 1.0 to 1.2
   hold no spare cells, so a metal-only change is not possible. Spare cells are
   a separate job.
