@@ -330,7 +330,7 @@ R12-2 low      The goals on cells removed and resized (63   The goals are restat
                ``frozen`` figures do not count, so they     diode planned, since antenna faults are      (runs/13-held-routing.rst).
                were looser than the cones.                  repaired by layer hops (doc/plan.rst,
                                                             Goals).
-R12-3 low      Runs 39 and 41 ran scratch copies of the     Each routing method is a committed script,   Runs 42 to 46 name their commits. Runs 39
+R12-3 low      Runs 39 and 41 ran scratch copies of the     Each routing method is a committed script,   Runs 42 to 47 name their commits. Runs 39
                stage that were not committed, so two        selected by ``BYPASS_ROUTING`` (``reroute``  and 41 stay unrebuildable, and the two
                recorded attempts cannot be rebuilt.         or ``held``), and each run's record names    trial runs before the held method's first
                                                             its commit.                                  commit are listed as trials, not attempts.
