@@ -5,16 +5,19 @@ PYTHON ?= python3
 CANDIDATES ?= 4
 FLOW_THREADS ?= 8
 
-.PHONY: all ci model-test bench unit signoff-quick signoff-mutants signoff-coverage early signoff own-checks ir-tm2 clean \
-    eco-model-test eco-signoff-quick eco-signoff-mutants eco-signoff-coverage eco-checks
+.PHONY: all ci model-test bench unit signoff-quick signoff-mutants signoff-coverage early signoff signoff-1.1 own-checks \
+    ir-tm2 clean eco-model-test eco-signoff-quick eco-signoff-mutants eco-signoff-coverage
 
 all: place
 
 # flow stages: synth, floorplan, scan, pdn, place, stitch, cts, grt, drt, final, gds, views
 include flow/flow.mk
 
-# release 1.2: the bypass ECO on release 1.1's final database
+# the patched copy of the RTL, model, bench and cases (releases 1.2 and 1.3)
 include eco/eco.mk
+
+# release 1.3: the patched RTL laid out from synthesis
+include flow/release.mk
 
 # own checks: four-state reset simulation, the 1280x720 frame pair on the RTL and on the final netlist, scan shift,
 # outline, clock trees, the hand-off views in a parent, hold repair classes, the write 1 to clear edge and the
@@ -48,50 +51,57 @@ signoff-mutants:
 signoff-coverage:
 	signoff run signoff/dhz.toml --only coverage --out build/signoff/coverage
 
-# release 1.2: the same groups on the patched copy, and the patched model's self-tests
+# release 1.3: the same groups on the patched copy, and the patched model's self-tests
 eco-model-test: eco-src
 	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/model
 
 eco-signoff-quick: eco-src
-	signoff run signoff/dhz_bypass.toml --only design,bench --out build/signoff/eco_quick
+	signoff run $(RELEASE_CONFIG) --only lock,design,bench --out build/signoff/eco_quick
 
 eco-signoff-mutants: eco-src
-	signoff run signoff/dhz_bypass.toml --only mutants -j 8 --out build/signoff/eco_mutants
+	signoff run $(RELEASE_CONFIG) --only mutants -j 8 --out build/signoff/eco_mutants
 
 eco-signoff-coverage: eco-src
-	signoff run signoff/dhz_bypass.toml --only coverage --out build/signoff/eco_coverage
+	signoff run $(RELEASE_CONFIG) --only coverage --out build/signoff/eco_coverage
 
 # constraints judged on the placed database
 early: $(FLOW_BUILD)/placed.odb
 	signoff run signoff/dhz.toml --early $(FLOW_BUILD)/placed.odb --out build/signoff/early
 
-# continuous integration: sources, model, bench, coverage, mutants, flow through placement
+# continuous integration: sources, model, bench, coverage and mutants of releases 1.1 and 1.3, and release 1.3's
+# flow through placement with the early constraint check and the floorplan check
 ci: model-test signoff-quick signoff-coverage signoff-mutants eco-model-test eco-signoff-quick eco-signoff-coverage \
-    eco-signoff-mutants place early check-floorplan check-floorplan-bad
+    eco-signoff-mutants release-place
 
-# the whole sign-off: release 1.1 to GDS and the views, the release 1.2 ECO on its database, then the command with
-# every group on both configurations, one after the other, and beside them the own checks of both databases, which
-# only read them; the command's logs are printed when all have ended. A release run gives SIGNOFF_FLAGS=--record,
-# which writes the figures of each configuration to runs/signoff.csv; the two runs don't overlap, so neither
-# writes over the other's rows.
+# The whole sign-off of release 1.3: the patched RTL to GDS and the views, then the command with every group, and
+# beside it the own checks, which only read the database; the command's log is printed when both have ended. A
+# release run gives SIGNOFF_FLAGS=--record, which writes the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: gds views $(FLOW_BUILD)/1_synth.v eco
+signoff: release
 	@mkdir -p build/signoff
-	rm -f build/signoff/full.status build/signoff/bypass.status
+	rm -f build/signoff/release.status
 	status=0; \
-	{ signoff run signoff/dhz.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full \
-	      > build/signoff/full.log 2>&1; echo $$? > build/signoff/full.status; \
-	  signoff run signoff/dhz_bypass.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/bypass \
-	      > build/signoff/bypass.log 2>&1; echo $$? > build/signoff/bypass.status; } & \
+	{ signoff run $(RELEASE_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/release \
+	      > build/signoff/release.log 2>&1; echo $$? > build/signoff/release.status; } & \
 	signoff_pid=$$!; \
-	$(MAKE) -k own-checks eco-checks || status=1; \
+	$(MAKE) -k release-checks || status=1; \
 	wait $$signoff_pid; \
-	cat build/signoff/full.log build/signoff/bypass.log; \
-	for run in full bypass; do [ "$$(cat build/signoff/$$run.status)" = 0 ] || status=1; done; \
+	cat build/signoff/release.log; \
+	[ "$$(cat build/signoff/release.status)" = 0 ] || status=1; \
 	exit $$status
 
-# own checks of the release 1.2 database and RTL
-eco-checks: eco-own-checks eco-touched eco-touched-bad compare-eco compare-eco-bad eco-xcheck
+# Release 1.1 from synthesis to GDS and the views, signed off with its own configuration and checks
+signoff-1.1: gds views $(FLOW_BUILD)/1_synth.v
+	@mkdir -p build/signoff
+	status=0; \
+	{ signoff run signoff/dhz.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full \
+	      > build/signoff/full.log 2>&1; echo $$? > build/signoff/full.status; } & \
+	signoff_pid=$$!; \
+	$(MAKE) -k own-checks || status=1; \
+	wait $$signoff_pid; \
+	cat build/signoff/full.log; \
+	[ "$$(cat build/signoff/full.status)" = 0 ] || status=1; \
+	exit $$status
 
 own-checks: xcheck xcheck-bad hd hd-bad scan-sim scan-sim-bad outline outline-bad trees trees-bad \
     views-load views-load-bad hold-classes hold-classes-bad hd-netlist hd-netlist-bad bench-w1c-bad \
@@ -113,5 +123,4 @@ clean:
 include scripts/views.mk
 include scripts/hold.mk
 include tests/w1c.mk
-include scripts/eco_checks.mk
 include scripts/eco_power.mk

@@ -6,6 +6,15 @@ between the image signal processor, which connects on its west edge, and the
 video DMA on its east edge. The register bus enters from the north and the
 recording path's raw bus crosses it from south to north.
 
+======================= ============================== =======================
+Parameter               Specification                  This block
+======================= ============================== =======================
+Candidate transmissions planned 8, 4 to 12 accepted    4 (ID bits 7:0)
+======================= ============================== =======================
+
+The candidate count was set to 4 at the first synthesis, where it brought the
+logic nearest the planned cell count (doc/plan.rst).
+
 Clocks
 ------
 
@@ -49,19 +58,22 @@ Resets
 ------
 
 ``rst_n`` (core) and ``axil_rst_n`` (registers) are active low and may be
-asserted asynchronously. Each is released through a synchronizer in its own
-domain, and some registers are reset synchronously, so hold each reset low for
-at least three cycles of its own clock while that clock runs. You can reset
-either domain alone. What each reset does is in the specification (section
-Clocks and resets).
+asserted asynchronously. Each pin is sampled by a two-flop synchronizer in its
+own domain, which asserts and releases that domain's reset, so hold each reset
+low for at least three cycles of its own clock while that clock runs. You can
+reset either domain alone, in the middle of traffic. What each reset does is
+in the specification (section Clocks and resets).
 
-In the first ``clk`` cycle after ``rst_n`` is released, and in the first
-``axil_clk`` cycle after ``axil_rst_n`` is released, the block accepts no
-transfer: the ready outputs of that domain are low. From the next cycle on the
-ports work as the interface specification (doc/interface.rst) says. Inside
-the block each reset's wire is bounded to one core period from its pin, and
-the chip needs no timing of its own on the reset pins beyond the three-cycle
-width.
+Counted from the first edge of a domain's clock after its reset pin falls as
+edge 0, the domain's port outputs (``s_axis_tready``, ``m_axis_tvalid`` and
+``raw_out_valid``, or the ``s_axil_`` readies, ``bvalid`` and ``rvalid``)
+change only after edge 1, through timed paths, and the status registers clear
+on edge 2. A neighbour that samples them therefore sees every change on a
+clock edge. Counted from the first edge after the pin rises as edge 0, the
+domain's ready outputs rise after edge 2, so a transfer is first accepted on
+edge 3. Inside the block each reset's wire is bounded to one core period from
+its pin, and the chip needs no timing of its own on the reset pins beyond the
+three-cycle width.
 
 Hold ``test_mode`` and ``scan_en`` low in functional operation. In
 ``test_mode`` the reset synchronizers are bypassed, so that the scan clocks

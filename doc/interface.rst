@@ -46,9 +46,12 @@ Pixel input
 
 A pixel is accepted on a ``clk`` edge where ``s_axis_tvalid`` and
 ``s_axis_tready`` are both high. ``s_axis_tready`` is a register output. It is
-low while the core is in reset and in the first cycle after, for one cycle or
-more after the output port has refused a waiting pixel, and while a hold keeps
-the input back (see Holds). The block accepts one pixel a cycle otherwise.
+low while the core is in reset, in the cycle after each edge on which
+``m_axis_tready`` is low while the output buffer holds a pixel or takes one,
+and while a hold keeps the input back (see Holds). The block accepts one pixel
+a cycle otherwise. Counted from the first edge of a domain's clock after its
+reset pin rises as edge 0, the domain's ready outputs rise after edge 2, so a
+transfer is first accepted on edge 3.
 
 Pixel output
 ~~~~~~~~~~~~
@@ -67,7 +70,8 @@ reset.
 low, and it is unknown from the first reset until the first pixel leaves.
 ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``, ``s_axis_tready``,
 every register read and the raw outputs are as in release 1.0 in every cycle
-after reset.
+after reset, except where release 1.3 changed the behaviour (see Release 1.3
+below).
 
 Pass-through
 ~~~~~~~~~~~~
@@ -83,14 +87,17 @@ Registers
 Every register is 32 bits wide and word aligned: address bits 1:0 are
 ignored. Addresses not listed read 0 and ignore writes. Every response is OKAY.
 Bits not listed read 0. A core reset clears STATUS, FRAME_COUNT, SOLVER_MAX and
-HOLD_COUNT; a register reset leaves them.
+HOLD_COUNT, and a register reset leaves them. Counted from the first ``clk``
+edge after ``rst_n`` falls as edge 0, they clear on edge 2. A read accepted on
+edge 2 or earlier can return the old value, and one accepted later returns 0.
 
 ======== =============== ====== ==================================================
 Offset   Name            Access Fields
 ======== =============== ====== ==================================================
 0x000    ID              RO     31:16 0x4448, 15:8 version 0x02 (0x01 in release
                                 1.1), 7:0 ``CANDIDATES``
-0x004    CONTROL         WO     0 RESTART: the next frame is a first frame
+0x004    CONTROL         WO     0 RESTART: the next frame is a first frame;
+                                reads 0
 0x008    STATUS          mixed  0 COEF_VALID (RO), 8 SOF_EARLY, 9 LINE_SHORT,
                                 10 LINE_LONG, 11 NO_FRAME (sticky, write 1 to
                                 clear)
@@ -107,17 +114,24 @@ Offset   Name            Access Fields
 0x02C    BYPASS          RW     0 frame leaves unrestored, default 0 (from release
                                 1.2)
 0x030    SOLVER_MAX      RO     15:0 the most cycles that one block solve took
-                                since the core reset
-0x034    HOLD_COUNT      RO     31:0 cycles in which a hold kept the input back
-                                since the core reset, saturating
+                                since the core reset, leaving out cycles in
+                                which an output stall freezes the solver
+0x034    HOLD_COUNT      RO     31:0 ``clk`` cycles in which a hold, and not an
+                                output stall, keeps ``s_axis_tready`` low,
+                                whether or not a pixel is offered, since the
+                                core reset, saturating
 ======== =============== ====== ==================================================
 
-A write to WIDTH below 32 stores 32, and above 1280 stores 1280; HEIGHT is
-limited to 32 to 720 the same way. Bits outside a field are ignored, and
-``s_axil_wstrb`` selects the bytes written.
+A write to WIDTH below 32 stores 32, and above 1280 stores 1280. HEIGHT is
+limited to 32 to 720 the same way. The limits apply to the field after
+``s_axil_wstrb`` has merged the written bytes with the old value. Bits outside
+a field are ignored.
 
-COEF_VALID is 1 while the frame most recently started is restored with
-computed coefficients, and 0 after a core reset and during a first frame.
+COEF_VALID changes only at a start of frame. It is 1 from the start of a frame
+that is not a first frame, bypassed or not, and 0 after a core reset and from
+the start of a first frame. An error in the frame, even on its start-of-frame
+pixel, leaves it unchanged. FRAME_COUNT and COEF_VALID change on the ``clk``
+edge after the start-of-frame pixel is accepted, as the error bits do.
 
 Settings (WIDTH to BYPASS) take effect at the next start of frame.
 The core copies them when it accepts a start-of-frame pixel, so a frame keeps
@@ -140,8 +154,25 @@ BYPASS to 0 for the next frame.
 
 The block bypasses a frame by limiting each pixel's transmission to exactly
 1.0, for which the restore returns the input color for every airlight. Apart
-from BYPASS and the ID version, every port and register behaves as in release
-1.1 in every cycle, ``m_axis_tdata`` while ``m_axis_tvalid`` is low aside.
+from BYPASS, the ID version and the changes of release 1.3, every port and
+register behaves as in release 1.1 in every cycle, ``m_axis_tdata`` while
+``m_axis_tvalid`` is low aside.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 keeps the ports, registers and ID version of release 1.2 and
+changes the behaviour in three places:
+
+* A frame's last pixels are restored with that frame's airlight, floor and
+  bypass even when two starts of frame follow within the pipeline's depth.
+  Release 1.2 could restore up to nine of them with the settings of the later
+  frame.
+* Each reset takes effect on an edge of its own clock, as Events and resets
+  gives. In release 1.2 the port outputs and most registers changed as soon as
+  a reset pin fell.
+* A clear or restart accepted before a register reset acts. Release 1.2 could
+  lose it when the reset fell before the core had sampled it.
 
 AXI4-Lite
 ~~~~~~~~~
@@ -151,13 +182,15 @@ write response is pending. ``awready`` and ``wready`` are high together for
 one cycle, and ``bvalid`` follows in the next cycle and stays high until
 ``bready``. The port accepts a read when ``arvalid`` is high and no read data
 are pending. ``rvalid`` follows in the next cycle and stays high until
-``rready``. The ready outputs are low while the register reset is asserted and
-in the first cycle after it.
+``rready``. The ready outputs are low while the register reset is in effect.
+Counted from the first edge of a domain's clock after its reset pin rises as
+edge 0, the domain's ready outputs rise after edge 2, so a transfer is first
+accepted on edge 3.
 
 Holds
 -----
 
-A hold keeps ``s_axis_tready`` low before the first pixel of a line, in two
+A hold keeps ``s_axis_tready`` low before the first pixel of a line, in three
 cases.
 
 * Before the last line of a block row, while the history slot that the row
@@ -167,16 +200,25 @@ cases.
   happens for frames of 64 lines or less at their first line. Back-to-back
   frames of 96 lines need row 1 at line 16, and are held there only if the
   solver has not written it by then.
+* Before the first line of a frame that is a first frame only because its
+  width or height changed, until row 0 of the previous frame is written. A
+  96x96 frame after a 1280x64 frame waits about 10,600 cycles.
 
-HOLD_COUNT counts the cycles of both. At 1280x720 with lines back to back, no
+HOLD_COUNT counts the cycles of all three. At 1280x720 with lines back to back, no
 hold occurs.
 
 Events and resets
 -----------------
 
-Hold each reset low for at least three cycles of its own clock while the clock
-runs, because part of each domain is reset synchronously. Where two requests
-meet on one register or resource, the outcome is as follows.
+Each reset pin is sampled by a two-flop synchronizer on its own domain's clock,
+so a reset takes effect, and is released, only on that clock's edges. Hold each
+reset low for at least three cycles of its own clock while the clock runs.
+Counted from the first edge of a domain's clock after its reset pin falls as
+edge 0, every register of that domain, each port output among them, enters
+reset just after edge 1, and the registers that the other domain reads clear on
+edge 2. A transfer accepted on edge 1 or earlier is taken, and a pixel still
+inside the core when the core reset takes effect is dropped. Where two
+requests meet on one register or resource, the outcome is as follows.
 
 ================================================ ==========================================
 Case                                             Outcome
@@ -197,19 +239,34 @@ of that bit on the same ``clk`` edge             ``axil_clk`` edge that accepts 
                                                  cleared.
 Settings write and a start of frame on the same  The frame gets the old value, the next
 edge                                             frame the new one.
-RESTART and a start of frame on the same edge    That frame is not a first frame; the
-                                                 next one is.
+RESTART and a start of frame                     Counted as for the clear, the restart
+                                                 acts on ``clk`` edge 3. A start of frame
+                                                 accepted on edge 3 or earlier is not a
+                                                 first frame, and the next one is. One
+                                                 accepted from edge 4 on is a first frame.
 Solver write and coefficient read of one memory  The read goes first; the write waits for
                                                  a free cycle.
 Ring slot release and a finishing block row      The row's last line is held until the
                                                  slot is released.
-Transfer in the first cycle after a reset        Not accepted: the ready output is low in
-                                                 that cycle.
-Core reset alone                                 Register values are kept. Commands whose
-                                                 level is high during the reset, or in the
-                                                 first cycle after it, are dropped. The
-                                                 next frame is a first frame.
+Transfer after a reset is released               Counted from the first edge of a domain's
+                                                 clock after its reset pin rises as edge
+                                                 0, the domain's ready outputs rise after
+                                                 edge 2, so a transfer is first accepted
+                                                 on edge 3.
+Core reset alone                                 Register values are kept. Counted from the
+                                                 first ``clk`` edge after ``rst_n`` rises
+                                                 as edge 0, a command accepted on edge 1
+                                                 or earlier is dropped, and one accepted
+                                                 from edge 2 on acts. The next frame is a
+                                                 first frame.
 Register reset alone                             Settings return to defaults at the next
-                                                 start of frame. No command event is
-                                                 created. Status is kept.
+                                                 start of frame. Counted from the first
+                                                 ``axil_clk`` edge after ``axil_rst_n``
+                                                 falls as ``clk`` edge 0, a start of frame
+                                                 accepted on edge 4 or earlier takes the
+                                                 settings as they stood, and one accepted
+                                                 from edge 5 on takes the defaults. No
+                                                 command event is created, and a clear or
+                                                 restart accepted before the reset takes
+                                                 effect still acts. Status is kept.
 ================================================ ==========================================

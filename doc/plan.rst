@@ -79,12 +79,19 @@ without synchronizers. The chip must deliver the two clocks to the block's pins
 within 150 ps of each other. The block's constraints add that skew to the
 setup and hold uncertainty of every path between the two clocks.
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. Registers that feed the other domain are reset
-synchronously instead, from a second chain whose assertion also passes through
-two flops. These are the settings registers in the ``axil_clk`` domain and the
-status registers in the ``clk`` domain. A reset edge close to a clock edge can
-therefore never reach another domain's capture window.
+Each reset pin may fall at any time, and reaches only the data input of a
+two-flop synchronizer in its own domain, which asserts and releases the
+domain's reset. Every register of the domain, the port outputs included, thus
+enters and leaves reset just after an edge of its own clock, through paths that
+timing covers. Counted from the first edge after the pin falls as edge 0, the
+synchronizer's output falls just after edge 1. The registers reset from it
+asynchronously clear at once, and those that the other domain reads, together
+with every term that decides whether they load, are reset synchronously and
+clear on edge 2. These are the settings registers and the command levels in
+the ``axil_clk`` domain, and the status registers and ``solver_max`` in the
+``clk`` domain. A reset edge close to a clock edge can therefore never reach
+another domain's capture window, and a command already accepted is never cut
+short.
 
 * A core reset clears the core domain. It holds ``s_axis_tready`` and
   ``m_axis_tvalid`` low and clears ``raw_out_valid``. The register file keeps
@@ -93,10 +100,10 @@ therefore never reach another domain's capture window.
   ``s_axil_`` ready signals low. The core finishes the current frame with its
   shadow banks.
 
-Both ready outputs are registers that are low in the first cycle after their
-reset ends, so a transfer offered in that cycle is accepted one cycle later.
-In ``test_mode`` the synchronizers are bypassed, so that scan controls every
-reset directly.
+Counted from the first edge of a domain's clock after its reset pin rises as
+edge 0, the domain's ready outputs rise after edge 2, so a transfer is first
+accepted on edge 3. In ``test_mode`` the synchronizers are bypassed, so that
+scan controls every reset directly.
 
 Frames
 ------
@@ -118,6 +125,19 @@ register file. The parity travels with every pixel and every block job, and
 each unit reads the bank of the parity that it carries. The previous frame's
 last pixels and its last two block rows, which are solved after the new frame
 has started, therefore keep their own settings.
+
+Two starts of frame within the pipeline's depth bring the parity back to that
+of a frame whose last pixels are still in the recovery stages. The recovery
+settings (airlight, floor and bypass) are therefore read from the bank at cycle
+1 and travel with the pixel from there. A pixel accepted on edge ``n`` is read
+on edge ``n + 2``, and a start of frame that loads the same bank again is
+accepted on that edge at the earliest, so the read still sees the pixel's own
+frame. The units that read a bank at the input register (coefficient fetch and
+candidates) always serve the newest frame. Block-rate work of the older frame
+(statistics, transmissions and solver jobs) can meet the reloaded bank only
+when the later start of frame shows SOF_EARLY or follows a dropped frame. Such
+a start of frame begins a first frame, and its flush, one cycle later,
+discards every block result that could have read the new values.
 
 The bank is loaded on the ``clk`` edge that accepts the start-of-frame pixel,
 with the register values as they stood before that edge. A register write
@@ -159,7 +179,10 @@ coefficients), with their ``tuser`` and ``tlast`` bits as received. These later
 pixels raise no further error. The frame's statistics are dropped, and the
 next frame is a first frame. Pixels outside a frame (NO_FRAME) count as a
 malformed frame in the same way. A start of frame that shows SOF_EARLY starts a new
-frame, and that frame is a first frame.
+frame, and that frame is a first frame. A start of frame after an error ends the
+dropped frame and shows no SOF_EARLY. A start-of-frame pixel with ``tlast`` sets
+LINE_SHORT, and inside an open frame SOF_EARLY as well. The frame that it
+starts is dropped.
 
 Whenever a frame is dropped by an error, and whenever a first frame starts,
 the engine flushes its block-rate work. It cancels all solver jobs, releases
@@ -388,7 +411,7 @@ written yet, the input stage does not accept that line's first pixel until
 they are. The next frame's first line is predicted to need row 0 unless a core
 reset, a restart or a malformed frame makes it a first frame. A frame
 that turns out to be a first frame for a size change may therefore wait
-briefly for rows that it does not use.
+for rows that it does not use.
 
 A frame of 64 lines or less needs its row 0 at its first line, and two
 back-to-back frames of 96 lines need row 1 at line 16, before the previous
@@ -703,8 +726,8 @@ the multiplexer then stays.
 A group with a synchronous reset opens on its load term or its reset, as
 ``u_cg_settings`` does, because a reset of one domain alone leaves the load
 term low and would otherwise not clear the group. The counters behind
-``FRAME_COUNT`` and ``HOLD_COUNT`` are such groups. The gates of the
-``u_shadow`` banks, the ``u_input`` geometry and ``solver_max`` also open in
+``FRAME_COUNT`` and ``HOLD_COUNT`` and ``solver_max`` are such groups. The
+gates of the ``u_shadow`` banks and the ``u_input`` geometry also open in
 reset, although these groups are reset asynchronously. A reset that is held from
 time zero gives no falling edge in simulation, so only a clock edge in reset
 clears them there.
@@ -867,7 +890,8 @@ Gate                      Registers                          Bits Enable        
 ``u_cg_current``          ``c1_data``, ``c1_parity``,        134  ``~stall & consume`` (``consume`` is        0.4701
                           ``c1_identity``, ``c1_upper``,          ``p0_valid``)
                           ``c1_weight_low``
-``u_cg_stage2``           ``c2_data``, ``c2_parity``,        113  ``~stall & c1_valid``                       0.4701
+``u_cg_stage2``           ``c2_data``, ``c2_air``,           145  ``~stall & c1_valid``                       0.4701
+                          ``c2_floor``, ``c2_bypass``,
                           ``c2_gain_r``, ``c2_gain_g``,
                           ``c2_gain_b``, ``c2_offset``
 ``u_cg_entry``            ``c1_cv``, ``c1_dv``               172  ``~stall & (line_start | column_step)``     0.0147
@@ -906,20 +930,21 @@ stage before it.
 ========================= ================================================= ==== ===================== ======
 Gate                      Registers                                         Bits Enable                Duty
 ========================= ================================================= ==== ===================== ======
-``u_cg_stage3``           ``c3_parity``, ``c3_high``, ``c3_low``,           206  ``~stall & c2_valid`` 0.4701
-                          ``c3_offset``, ``c3_diff``
-``u_cg_stage4``           ``c4_parity``, ``c4_half_up``, ``c4_tie``,        77   ``~stall & c3_valid`` 0.4701
+``u_cg_stage3``           ``c3_air``, ``c3_floor``, ``c3_bypass``,          238  ``~stall & c2_valid`` 0.4701
+                          ``c3_high``, ``c3_low``, ``c3_offset``,
+                          ``c3_diff``
+``u_cg_stage4``           ``c4_air``, ``c4_half_up``, ``c4_tie``,           100  ``~stall & c3_valid`` 0.4701
                           ``c4_floor``, ``c4_floor_zeros``,
                           ``c4_floor_mantissa``, ``c4_diff``
-``u_cg_stage5``           ``c5_parity``, ``c5_shift``, ``c5_fraction``,     66   ``~stall & c4_valid`` 0.4701
+``u_cg_stage5``           ``c5_air``, ``c5_shift``, ``c5_fraction``,        89   ``~stall & c4_valid`` 0.4701
                           ``c5_y0``, ``c5_table_error``, ``c5_diff``
-``u_cg_stage6``           ``c6_parity``, ``c6_shift``, ``c6_y0``,           74   ``~stall & c5_valid`` 0.4701
+``u_cg_stage6``           ``c6_air``, ``c6_shift``, ``c6_y0``,              97   ``~stall & c5_valid`` 0.4701
                           ``c6_error``, ``c6_diff``
-``u_cg_stage7``           ``c7_parity``, ``c7_shift``, ``c7_sum``,          114  ``~stall & c6_valid`` 0.4701
+``u_cg_stage7``           ``c7_air``, ``c7_shift``, ``c7_sum``,             137  ``~stall & c6_valid`` 0.4701
                           ``c7_carry``, ``c7_diff``
-``u_cg_stage8``           ``c8_parity``, ``c8_shift``, ``c8_y1``,           83   ``~stall & c7_valid`` 0.4701
+``u_cg_stage8``           ``c8_air``, ``c8_shift``, ``c8_y1``,              106  ``~stall & c7_valid`` 0.4701
                           ``c8_diff``
-``u_cg_stage9``           ``c9_parity``, ``c9_tie_mask``,                   108  ``~stall & c8_valid`` 0.4701
+``u_cg_stage9``           ``c9_air``, ``c9_tie_mask``,                      131  ``~stall & c8_valid`` 0.4701
                           ``c9_round_bit``, ``c9_scaled``, ``c9_shift``
 ``u_cg_stage10``          ``o_data``                                        24   ``~stall & c9_valid`` 0.4701
 ========================= ================================================= ==== ===================== ======
@@ -998,7 +1023,7 @@ reset as well.
 Gate                                 Registers                          Bits Enable                             Duty
 ==================================== ================================== ==== ================================== ======
 ``u_cg_queue``                       ``queue``                          24   ``tr_row_done | sv_coef_req``      0.0004
-``u_cg_maximum``                     ``solver_max``                     16   ``sv_coef_req``                    0.0005
+``u_cg_maximum``                     ``solver_max``                     16   ``sv_coef_req | ~rst_sync_n``      0.0005
 ``u_cg_job``                         ``job_last_row``,                  46   ``state == IDLE`` and              0.0001
                                      ``job_edge_width``,                     ``queue_count != 0``
                                      ``job_edge_height``,
@@ -1085,8 +1110,8 @@ Unit interfaces
 ~~~~~~~~~~~~~~~
 
 Names below are the port names of each module. Every core unit also has
-``clk``, ``rst_n`` (the core reset after its synchronizer: asserted
-asynchronously, released synchronously), ``scan_en`` and, where it is clocked
+``clk``, ``rst_n`` (the core reset after its synchronizer, asserted and
+released just after a ``clk`` edge), ``scan_en`` and, where it is clocked
 in the stall, ``stall`` (its region's copy). ``[C]`` stands for the parameter
 ``CANDIDATES``, which ``dhz_regfile``, ``dhz_candidates``, ``dhz_rowacc`` and
 ``dhz_trans`` take. A "pulse" is high for one ``clk`` cycle in which the
@@ -1175,22 +1200,25 @@ geometry and regularization of both banks, ``hist_dout[63:0]`` and
 ``hist_addr[8:0]``, ``hist_din[63:0]``, ``hist_bm[63:0]`` and ``trans_men``,
 ``trans_wen``, ``trans_addr[7:0]``, ``trans_din[31:0]``, ``trans_bm[31:0]``),
 ``slot_busy[2:0]`` and ``solver_max[15:0]`` (the most cycles that one block
-took since reset). Coefficient writes go to ``dhz_coef`` as a request held
+took since reset, cleared synchronously from ``rst_sync_n``). Coefficient writes go to ``dhz_coef`` as a request held
 until acknowledged: ``sv_coef_req``, ``sv_coef_by[4:0]``, ``sv_coef_bx[5:0]``,
 ``sv_coef_data[63:0]``, ``sv_coef_row_end``, ``sv_coef_parity``, answered by
 ``cf_coef_ack``.
 
 ``dhz_coef`` takes the ``p0_`` stream (``p0_data_rec``), ``next_first``,
-``fr_flush``, the geometry of both banks, the solver's requests and
+``fr_flush``, the geometry, airlight, floor and bypass of both banks, the
+solver's requests and
 ``even_dout[63:0]``, ``odd_dout[63:0]``. It drives the two coefficient ports
 (``even_men``, ``even_wen``, ``even_addr[8:0]``, ``even_din[63:0]`` and the
 same with ``odd_``), ``cf_coef_ack``, ``cf_line_hold`` and the cycle-2 stream:
-``c2_valid``, ``c2_data[23:0]``, ``c2_user``, ``c2_last``, ``c2_parity``,
-``c2_gain_r[21:0]``, ``c2_gain_g[21:0]``, ``c2_gain_b[21:0]`` and
-``c2_offset[21:0]`` (the interpolated ``q`` values, signed).
+``c2_valid``, ``c2_data[23:0]``, ``c2_user``, ``c2_last``, the pixel's
+settings ``c2_air[23:0]``, ``c2_floor[7:0]`` and ``c2_bypass``, read from its
+bank at cycle 1, and ``c2_gain_r[21:0]``, ``c2_gain_g[21:0]``,
+``c2_gain_b[21:0]`` and ``c2_offset[21:0]`` (the interpolated ``q`` values,
+signed).
 
-``dhz_recover`` takes the cycle-2 stream and the airlight and floor of both
-banks, and drives the output register: ``o_valid``, ``o_data[23:0]``,
+``dhz_recover`` takes the cycle-2 stream, carries the pixel's settings through
+its stages, and drives the output register: ``o_valid``, ``o_data[23:0]``,
 ``o_user``, ``o_last``.
 
 ``dhz_outbuf`` takes the output register and ``m_axis_tready`` and drives
@@ -1205,8 +1233,9 @@ file. It drives ``sticky[3:0]``, ``frame_count[15:0]``, ``coef_valid``,
 ``hold_count[31:0]`` and ``restart_pulse``. Its registers reset synchronously
 from ``rst_sync_n``.
 
-``dhz_regfile`` runs on ``axil_clk`` with ``axil_rst_n`` (asynchronous
-assertion) and ``axil_rst_sync_n`` (synchronous, for the settings). It drives
+``dhz_regfile`` runs on ``axil_clk`` with ``axil_rst_n`` (the register reset
+after its synchronizer, for the port registers) and ``axil_rst_sync_n``
+(synchronous, for the settings and the command levels). It drives
 the ``s_axil_`` outputs, the ``set_`` values and the command levels, and reads
 back ``sticky``, ``frame_count``, ``coef_valid``, ``solver_max`` and
 ``hold_count``.
@@ -1216,9 +1245,10 @@ back ``sticky``, ``frame_count``, ``coef_valid``, ``solver_max`` and
 stages (``stage1_``, ``stage2_``). Only the valid bits are reset.
 
 ``dhz_reset_sync`` (``clk``, ``rst_in_n``, ``test_mode``, ``rst_n``,
-``rst_sync_n``) has two chains of two flops: ``rst_n`` is asserted
-asynchronously and released synchronously, ``rst_sync_n`` is asserted and
-released synchronously. In ``test_mode`` both follow ``rst_in_n``.
+``rst_sync_n``) samples ``rst_in_n`` with a chain of two flops and drives both
+outputs from it: ``rst_n`` goes to the reset pins of the domain's registers,
+``rst_sync_n`` to the synchronous resets. In ``test_mode`` both follow
+``rst_in_n``.
 
 ``dhz_clock_gate`` (``clk``, ``enable``, ``scan_en``, ``gclk``) holds one
 ``sg13g2_slgcp_1``.
@@ -1227,25 +1257,39 @@ The wrappers ``dhz_sram_256x64``, ``dhz_sram_512x64`` and ``dhz_sram_256x32``
 have ``clk``, ``men``, ``wen``, ``ren``, ``addr``, ``din``, ``bm`` and
 ``dout``, and hold the macro as ``u_macro``.
 
+Release 1.3 layout
+------------------
+
+Release 1.3 is the patched RTL laid out from synthesis. ``rtl/`` holds release
+1.1, and one patch, ``eco/bypass.patch``, holds every later change of the RTL,
+model, bench and case generator: release 1.2's BYPASS and release 1.3's
+repairs (Shadow banks, Clocks and resets). ``make eco-src`` applies it to a
+copy of the release files in ``build/eco/src``, and ``scripts/eco_patch.sh``
+writes it from an edited copy. ``make release`` runs the flow's own stages on
+that copy in ``build/release/flow``, with the settings of release 1.1, and
+``signoff/dhz_patched.toml`` signs the result off with release 1.1's power
+and area goals. The repairs add about 230 flops to the recovery stages, which
+release 1.2's placement holds no room or spare cells for, so the release was
+laid out again instead of patched.
+
 Release 1.2 ECO
 ---------------
 
-Release 1.2 adds BYPASS (doc/interface.rst) as an ECO on release 1.1's final
-database, which ``make`` still builds from ``rtl/`` and the flow's stages. The
-RTL, model, bench and case generator of 1.2 are one patch, ``eco/bypass.patch``,
-which ``make eco-src`` applies to a copy of the release files in
-``build/eco/src``. ``make eco-synth`` synthesizes that copy with the flow's
-recipe in ``build/eco/synth``, and that netlist is what equivalence compares the
-ECO's database with. ``scripts/eco_patch.sh`` writes the patch from an edited
-copy.
+Release 1.2 added BYPASS (doc/interface.rst) as an ECO on release 1.1's final
+database. Its make rules are in ``eco/bypass_eco.mk``, which the Makefile no
+longer includes, and they run with its scripts at commit e873a1a, where
+``eco/bypass.patch`` held the bypass alone. This section describes that ECO.
+``make eco-synth`` synthesized the patched copy with the flow's recipe in
+``build/eco/synth``, and that netlist is what equivalence compared the ECO's
+database with.
 
 Function and form
 ~~~~~~~~~~~~~~~~~
 
 BYPASS is a register-file setting at word 0x00B with bit 0 only. Both setting
 banks gain one bit, ``bank0_bypass`` and ``bank1_bypass``, loaded with the
-other settings at the start-of-frame pixel. Recovery stage 4 selects the bit by
-``c3_parity``, as it selects the floor, and a bypassed pixel loads
+other settings at the start-of-frame pixel. Recovery stage 4 takes the bit with
+the floor, and a bypassed pixel loads
 ``c4_half_up`` with bit 23 clear and bit 13 set. For that value ``t12_over``
 holds whatever the other bits are, so stage 5 limits the transmission to
 exactly 4096, and the restore returns the input color (Recovery of a pixel).

@@ -1,5 +1,8 @@
 # Own checks on the ECO's database
 
+# Make does not include this file. The checks of release 1.2's ECO run at commit e873a1a, where the Makefile
+# includes it.
+
 # Each check runs release 1.1's own rule in a sub-make, pointed at the ECO's files. Those files are never
 # prerequisites, because their rules would start a flow stage, so each check fails by itself when one is missing.
 ECO_CHECKS_FLOW ?= $(or $(ECO_FLOW),build/eco/flow)

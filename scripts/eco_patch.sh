@@ -30,7 +30,7 @@ if [[ ! -s patch.txt ]]; then
 fi
 cd - > /dev/null
 {
-    echo "Release 1.2 change of the RTL, model, bench and cases, applied by make to a copy of the release files."
+    echo "Release 1.2 and 1.3 changes of the RTL, model, bench and cases, applied by make to a copy of the release files."
     echo "Written by scripts/eco_patch.sh from an edited copy; edit that copy and run the script again."
     echo
     sed -e 's/^\(---\|+++\) \([ab]\)\/\([^\t]*\)\t.*/\1 \2\/\3/' "$release/patch.txt"

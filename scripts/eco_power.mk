@@ -13,17 +13,17 @@ eco-workload-bypass-case: eco-src
 
 # The ECO's configuration with a design file whose bench has one run, so that signoff's bench check runs the patched
 # bench on the patched RTL with that run alone. The design file can't be set by a file that includes
-# signoff/dhz_bypass.toml, so the configuration is a copy with its design line changed.
+# $(RELEASE_CONFIG), so the configuration is a copy with its design line changed.
 # $(1): name, $(2): plusargs of the run
 bypass_bench_config = @mkdir -p $(BYPASS_BENCH_BUILD); \
     $(PYTHON) -c 'import json, sys; design = json.load(open("eco/design.json")); \
         design["bench"]["plusargs"] = [sys.argv[2]]; \
         design["bench"]["data"] = [sys.argv[2].split("+cases=")[1]]; \
         json.dump(design, open(sys.argv[1], "w"), indent=2)' $(BYPASS_BENCH_BUILD)/$(1).json '$(2)' || exit 1; \
-    sed 's|^design = .*|design = "$(BYPASS_BENCH_BUILD)/$(1).json"|' signoff/dhz_bypass.toml \
+    sed 's|^design = .*|design = "$(BYPASS_BENCH_BUILD)/$(1).json"|' $(RELEASE_CONFIG) \
         > $(BYPASS_BENCH_BUILD)/$(1).toml; \
     if ! grep -q '^design = "$(BYPASS_BENCH_BUILD)/$(1).json"$$' $(BYPASS_BENCH_BUILD)/$(1).toml; then \
-        echo "FAIL $@: signoff/dhz_bypass.toml has no design line to change"; exit 1; \
+        echo "FAIL $@: $(RELEASE_CONFIG) has no design line to change"; exit 1; \
     fi; \
     echo "$@: $(BYPASS_BENCH_BUILD)/$(1).toml runs $(2)"
 
@@ -44,8 +44,8 @@ eco-workload-bypass-bad: eco-workload-bypass-case
 	grep -E '^FAIL +bench ' $(BYPASS_BENCH_BUILD)/bench_unset.log
 	grep -E 'BENCH FAIL pixel [0-9]+ \(frame 2' $(BYPASS_BENCH_BUILD)/bench_unset/report.json
 
-# Power of the bypassed workload and of the restored one on the ECO's final netlist, each by signoff's power check
-# in a run of its own, then both by cell class and by unit. The bypassed run's configuration includes the ECO's and
+# Power of the bypassed workload and of the restored one on the release's final netlist, each by signoff's power check
+# in a run of its own, then both by cell class and by unit. The bypassed run's configuration includes the release's and
 # names its own power run.
 BYPASS_POWER_CONFIG = $(ECO_BUILD)/bypass_power.toml
 BYPASS_POWER_RUN = $(ECO_BUILD)/power_bypass
@@ -54,21 +54,21 @@ BYPASS_POWER_TABLE = $(ECO_BUILD)/checks/bypass_power.rst
 
 eco-bypass-power: eco-workload-bypass-case
 	@mkdir -p $(ECO_BUILD)/checks
-	printf '%s\n' '# Written by make eco-bypass-power' 'include = "signoff/dhz_bypass.toml"' 'name = "dhz_bypass"' '' \
+	printf '%s\n' '# Written by make eco-bypass-power' 'include = "$(RELEASE_CONFIG)"' 'name = "dhz_patched"' '' \
 	    '[power]' 'workload = "$(BYPASS_WORKLOAD)"' > $(BYPASS_POWER_CONFIG)
 	set -o pipefail; signoff run $(BYPASS_POWER_CONFIG) --only power -j 4 --out $(BYPASS_POWER_RUN) \
 	    | tee $(BYPASS_POWER_RUN).log
-	set -o pipefail; signoff run signoff/dhz_bypass.toml --only power -j 4 --out $(RESTORED_POWER_RUN) \
+	set -o pipefail; signoff run $(RELEASE_CONFIG) --only power -j 4 --out $(RESTORED_POWER_RUN) \
 	    | tee $(RESTORED_POWER_RUN).log
-	UNIT_DB=$(ECO_FLOW)/final.odb UNIT_TABLE=$(ECO_BUILD)/checks/bypass_units.tsv $(CHECKS_OPENROAD) scripts/unit_map.tcl
+	UNIT_DB=$(RELEASE_FLOW)/final.odb UNIT_TABLE=$(ECO_BUILD)/checks/bypass_units.tsv $(CHECKS_OPENROAD) scripts/unit_map.tcl
 	$(PYTHON) scripts/power_compare.py --run bypassed=$(BYPASS_POWER_RUN) --run restored=$(RESTORED_POWER_RUN) \
-	    --database $(ECO_FLOW)/final.odb --units $(ECO_BUILD)/checks/bypass_units.tsv --out $(BYPASS_POWER_TABLE)
+	    --database $(RELEASE_FLOW)/final.odb --units $(ECO_BUILD)/checks/bypass_units.tsv --out $(BYPASS_POWER_TABLE)
 
 # The comparison must fail on a copy of the bypassed run whose power line says FAIL, and on one that lacks a figure.
 # It reads the runs that eco-bypass-power left, and fails when they are missing.
 BYPASS_POWER_BAD = $(ECO_BUILD)/checks/bypass_power_bad
 bypass_power_compare = $(PYTHON) scripts/power_compare.py --run bypassed=$(BYPASS_POWER_BAD)/$(1) \
-    --run restored=$(RESTORED_POWER_RUN) --database $(ECO_FLOW)/final.odb --units $(ECO_BUILD)/checks/bypass_units.tsv \
+    --run restored=$(RESTORED_POWER_RUN) --database $(RELEASE_FLOW)/final.odb --units $(ECO_BUILD)/checks/bypass_units.tsv \
     --out $(BYPASS_POWER_BAD)/$(1).rst
 
 eco-bypass-power-bad:

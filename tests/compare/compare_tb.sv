@@ -72,6 +72,23 @@ module compare_tb;
     localparam int STUCK_LIMIT = 200000;
     localparam int AXIL_LIMIT = 1000;
 
+    // The repaired RTL asserts each reset through two flops of its own clock,
+    // so its ports follow a falling pin two cycles of that clock later.
+    localparam int RESET_LAG = 2;
+
+    // The frame marks from c1 to the port have no reset, and the repaired RTL
+    // still moves them on those two edges. Its marks shown while m_axis_tvalid
+    // is low differ until these eleven registers have shifted in the reset.
+    localparam int MARK_DRAIN = 11;
+
+    // A STATUS clear or a RESTART that the release drops in a register reset
+    // acts in the repaired RTL on the third clk edge after the pin falls.
+    localparam int COMMAND_ACTS = 3;
+
+    // pixel marks, carried beside the release's pipeline
+    localparam int MARK_SETTINGS = 0;
+    localparam int MARK_IDENTITY = 1;
+
     // random streams
     localparam int RNG_PIXEL = 0;
     localparam int RNG_READY = 1;
@@ -181,6 +198,25 @@ module compare_tb;
     longint      next_register_reset;
     longint      reset_spacing;
 
+    // expected differences of the repaired RTL
+    bit          repaired;
+    longint      core_reset_fall;
+    longint      register_reset_fall;
+    longint      settling_cycles;
+    logic [1:0]  stage_marks [0:10];
+    logic [1:0]  port_marks [$];
+    longint      reload_masked;
+    longint      reload_differed;
+    logic [3:0]  sticky_apart;
+    longint      clear_drop_cycle;
+    longint      clears_dropped;
+    bit          restart_apart;
+    longint      restart_drop_cycle;
+    longint      restarts_dropped;
+    longint      restart_cycles;
+    longint      command_reads;
+    longint      reset_reads;
+
     // handshakes on the coming edge, sampled on the falling edge before it
     bit          in_fire;
     bit          aw_fire;
@@ -270,31 +306,256 @@ module compare_tb;
         end
     endfunction
 
-    function automatic void compare_outputs();
-        compare_port("s_axis_tready", 64'(ref_s_axis_tready), 64'(dut_s_axis_tready));
-        compare_port("m_axis_tvalid", 64'(ref_m_axis_tvalid), 64'(dut_m_axis_tvalid));
-        compare_port("m_axis_tuser", 64'(ref_m_axis_tuser), 64'(dut_m_axis_tuser));
-        compare_port("m_axis_tlast", 64'(ref_m_axis_tlast), 64'(dut_m_axis_tlast));
+    // A domain is settling from the falling edge of its reset pin until the
+    // repaired RTL has taken the reset in as well
+    function automatic bit core_settling();
+        return repaired && cycle < core_reset_fall + RESET_LAG;
+    endfunction
 
-        // m_axis_tdata is free while m_axis_tvalid is low
-        if (ref_m_axis_tvalid) begin
-            compare_port("m_axis_tdata", 64'(ref_m_axis_tdata), 64'(dut_m_axis_tdata));
+    function automatic bit marks_settling();
+        return repaired && !ref_m_axis_tvalid && cycle < core_reset_fall + RESET_LAG + MARK_DRAIN;
+    endfunction
+
+    // A RESTART that acted in the repaired RTL alone changes the coefficient
+    // fetch at the end of the frame, so the input holds differ and the two
+    // copies take different pixels. The pixel side stays apart until the
+    // next core reset.
+    function automatic bit pixels_apart();
+        return repaired && restart_apart && cycle >= restart_drop_cycle + COMMAND_ACTS;
+    endfunction
+
+    function automatic bit register_settling();
+        return repaired && cycle < register_reset_fall + 2 * RESET_LAG;
+    endfunction
+
+    function automatic void compare_outputs();
+        bit core_ports;
+        bit pixel_ports;
+        bit mark_ports;
+        bit register_ports;
+        core_ports = !core_settling();
+        pixel_ports = core_ports && !pixels_apart();
+        mark_ports = !marks_settling();
+        register_ports = !register_settling();
+        if (!core_ports || !mark_ports || !register_ports) begin
+            settling_cycles = settling_cycles + 1;
+        end else if (!pixel_ports) begin
+            restart_cycles = restart_cycles + 1;
         end
 
-        compare_port("s_axil_awready", 64'(ref_s_axil_awready), 64'(dut_s_axil_awready));
-        compare_port("s_axil_wready", 64'(ref_s_axil_wready), 64'(dut_s_axil_wready));
-        compare_port("s_axil_bresp", 64'(ref_s_axil_bresp), 64'(dut_s_axil_bresp));
-        compare_port("s_axil_bvalid", 64'(ref_s_axil_bvalid), 64'(dut_s_axil_bvalid));
-        compare_port("s_axil_arready", 64'(ref_s_axil_arready), 64'(dut_s_axil_arready));
+        // pixel ports, unless the core reset is settling or a restart has set them apart
+        if (pixel_ports) begin
+            compare_port("s_axis_tready", 64'(ref_s_axis_tready), 64'(dut_s_axis_tready));
+            compare_port("m_axis_tvalid", 64'(ref_m_axis_tvalid), 64'(dut_m_axis_tvalid));
+            if (mark_ports) begin
+                compare_port("m_axis_tuser", 64'(ref_m_axis_tuser), 64'(dut_m_axis_tuser));
+                compare_port("m_axis_tlast", 64'(ref_m_axis_tlast), 64'(dut_m_axis_tlast));
+            end
+
+            // m_axis_tdata is free while m_axis_tvalid is low
+            if (ref_m_axis_tvalid && !port_head_masked()) begin
+                compare_port("m_axis_tdata", 64'(ref_m_axis_tdata), 64'(dut_m_axis_tdata));
+            end
+        end
+
+        // register port, unless the register reset is settling
+        if (register_ports) begin
+            compare_port("s_axil_awready", 64'(ref_s_axil_awready), 64'(dut_s_axil_awready));
+            compare_port("s_axil_wready", 64'(ref_s_axil_wready), 64'(dut_s_axil_wready));
+            compare_port("s_axil_bresp", 64'(ref_s_axil_bresp), 64'(dut_s_axil_bresp));
+            compare_port("s_axil_bvalid", 64'(ref_s_axil_bvalid), 64'(dut_s_axil_bvalid));
+            compare_port("s_axil_arready", 64'(ref_s_axil_arready), 64'(dut_s_axil_arready));
+        end
         if (((ref_s_axil_rdata ^ dut_s_axil_rdata) & ~read_mask) !== '0) begin
             compare_port("s_axil_rdata", 64'(ref_s_axil_rdata), 64'(dut_s_axil_rdata));
         end
-        compare_port("s_axil_rresp", 64'(ref_s_axil_rresp), 64'(dut_s_axil_rresp));
-        compare_port("s_axil_rvalid", 64'(ref_s_axil_rvalid), 64'(dut_s_axil_rvalid));
-        compare_port("raw_out_data", ref_raw_out_data, dut_raw_out_data);
-        compare_port("raw_out_valid", 64'(ref_raw_out_valid), 64'(dut_raw_out_valid));
-        compare_port("raw_out_mark", 64'(ref_raw_out_mark), 64'(dut_raw_out_mark));
+        if (register_ports) begin
+            compare_port("s_axil_rresp", 64'(ref_s_axil_rresp), 64'(dut_s_axil_rresp));
+            compare_port("s_axil_rvalid", 64'(ref_s_axil_rvalid), 64'(dut_s_axil_rvalid));
+        end
+
+        // raw bus, unless the core reset is settling
+        if (core_ports) begin
+            compare_port("raw_out_data", ref_raw_out_data, dut_raw_out_data);
+            compare_port("raw_out_valid", 64'(ref_raw_out_valid), 64'(dut_raw_out_valid));
+            compare_port("raw_out_mark", 64'(ref_raw_out_mark), 64'(dut_raw_out_mark));
+        end
         compare_port("scan_out", 64'(ref_scan_out), 64'(dut_scan_out));
+    endfunction
+
+    //------------------------------------------------------------------
+    // expected differences of the repaired RTL
+
+    function automatic bit port_head_masked();
+        return port_marks.size() > 0 && port_marks[0][MARK_SETTINGS];
+    endfunction
+
+    // valid bit and bank parity of the release's pixel stages: p0, c1 to c9
+    // and the output register of the recovery
+    function automatic bit stage_valid(input int stage);
+        case (stage)
+            0: return u_ref.p0_valid;
+            1: return u_ref.u_coef.c1_valid;
+            2: return u_ref.c2_valid;
+            3: return u_ref.u_recover.c3_valid;
+            4: return u_ref.u_recover.c4_valid;
+            5: return u_ref.u_recover.c5_valid;
+            6: return u_ref.u_recover.c6_valid;
+            7: return u_ref.u_recover.c7_valid;
+            8: return u_ref.u_recover.c8_valid;
+            9: return u_ref.u_recover.c9_valid;
+            default: return u_ref.o_valid;
+        endcase
+    endfunction
+
+    function automatic bit stage_parity(input int stage);
+        case (stage)
+            1: return u_ref.u_coef.c1_parity;
+            2: return u_ref.c2_parity;
+            3: return u_ref.u_recover.c3_parity;
+            4: return u_ref.u_recover.c4_parity;
+            5: return u_ref.u_recover.c5_parity;
+            6: return u_ref.u_recover.c6_parity;
+            7: return u_ref.u_recover.c7_parity;
+            8: return u_ref.u_recover.c8_parity;
+            9: return u_ref.u_recover.c9_parity;
+            default: return 1'b0;
+        endcase
+    endfunction
+
+    function automatic logic [7:0] floor_level(input logic [7:0] value);
+        return (value == 8'd0) ? 8'd1 : value;
+    endfunction
+
+    // The release reads a pixel's airlight on the edges that leave stages 2
+    // and 9 and its floor on the edge that leaves stage 3, from the bank of
+    // the pixel's parity. The repaired RTL reads both once, on the edge that
+    // leaves stage 1. Mark the pixels for which the bank loaded on the coming
+    // edge gives the release other values. A pixel of a first frame, or a
+    // passed one, has a transmission of exactly 1.0, so only two different
+    // airlights on its two reads change it.
+    function automatic void mark_reload(input bit parity);
+        bit air_changed;
+        bit floor_changed;
+        bit identity;
+        bit repaired_read_done;
+        bit air_first_later;
+        bit air_second_later;
+        bit floor_later;
+        bit differs;
+        air_changed = u_ref.set_air !== (parity ? u_ref.bank1_air : u_ref.bank0_air);
+        floor_changed = floor_level(u_ref.set_floor) !== floor_level(parity ? u_ref.bank1_floor : u_ref.bank0_floor);
+        for (int stage = 1; stage <= 9; stage++) begin
+            if (stage_valid(stage) && stage_parity(stage) == parity) begin
+                identity = (stage == 1) ? u_ref.u_coef.c1_identity : stage_marks[stage][MARK_IDENTITY];
+                repaired_read_done = stage > 1 || !u_ref.stall_mid;
+                air_first_later = stage < 2 || (stage == 2 && u_ref.stall_east);
+                air_second_later = stage < 9 || u_ref.stall_east;
+                floor_later = stage < 3 || (stage == 3 && u_ref.stall_east);
+                if (identity) begin
+                    differs = air_changed && !air_first_later && air_second_later;
+                end else begin
+                    differs = repaired_read_done && ((air_changed && air_second_later) || (floor_changed && floor_later));
+                end
+                if (differs) begin
+                    stage_marks[stage][MARK_SETTINGS] = 1'b1;
+                end
+            end
+        end
+    endfunction
+
+    // Count a masked pixel as it leaves the port
+    function automatic void count_masked(input logic [1:0] marks);
+        if (marks[MARK_SETTINGS] && !pixels_apart()) begin
+            reload_masked = reload_masked + 1;
+            reload_differed = reload_differed + 64'(ref_m_axis_tdata !== dut_m_axis_tdata);
+        end
+    endfunction
+
+    // Carry the marks beside the release's pixels on the coming edge, from the
+    // input register through the recovery stages and the two entries of the
+    // output buffer. A core reset empties them all.
+    function automatic void track_pixels();
+        if (!u_ref.core_rst_n) begin
+            for (int stage = 0; stage <= 10; stage++) begin
+                stage_marks[stage] = '0;
+            end
+            port_marks.delete();
+            return;
+        end
+        if (port_marks.size() != int'(u_ref.u_outbuf.head_valid) + int'(u_ref.u_outbuf.tail_valid)) begin
+            fail($sformatf("the bench follows %0d pixels in the output buffer of release %s, which holds %0d",
+                           port_marks.size(), reference, int'(u_ref.u_outbuf.head_valid) + int'(u_ref.u_outbuf.tail_valid)));
+        end
+
+        // settings banks loaded under older pixels
+        if (u_ref.u_shadow.load_bank0) begin
+            mark_reload(1'b0);
+        end
+        if (u_ref.u_shadow.load_bank1) begin
+            mark_reload(1'b1);
+        end
+
+        // output buffer, head first
+        if (u_ref.u_outbuf.pop) begin
+            count_masked(port_marks.pop_front());
+        end
+        if (u_ref.u_outbuf.push) begin
+            port_marks.push_back(stage_marks[10]);
+        end
+
+        // stages, the valid bits moving on every edge outside the stall
+        if (!u_ref.stall_east) begin
+            for (int stage = 10; stage >= 3; stage--) begin
+                stage_marks[stage] = stage_marks[stage - 1];
+            end
+        end
+        if (!u_ref.stall_mid) begin
+            stage_marks[2] = stage_marks[1];
+            stage_marks[2][MARK_IDENTITY] = u_ref.u_coef.c1_identity;
+            stage_marks[1] = stage_marks[0];
+        end
+        if (!u_ref.stall_west) begin
+            stage_marks[0] = '0;
+        end
+    endfunction
+
+    // A register reset clears the release's command levels at once. A level
+    // raised on the edge just before, and not yet sampled by the core, then
+    // acts in the repaired RTL alone.
+    function automatic void note_register_reset();
+        logic [3:0] dropped_clear;
+        bit dropped_restart;
+        if (!repaired) begin
+            return;
+        end
+        dropped_clear = u_ref.cmd_clear & ~u_ref.u_status.clear_level;
+        dropped_restart = u_ref.cmd_restart & !u_ref.u_status.restart_level;
+        if (dropped_clear != '0) begin
+            sticky_apart = sticky_apart | dropped_clear;
+            clear_drop_cycle = cycle;
+            clears_dropped = clears_dropped + 1;
+            $display("compare: the register reset drops a STATUS clear of %04b in release %s", dropped_clear, reference);
+        end
+        if (dropped_restart) begin
+            if (!restart_apart) begin
+                restart_drop_cycle = cycle;
+            end
+            restart_apart = 1'b1;
+            restarts_dropped = restarts_dropped + 1;
+            $display("compare: the register reset drops a RESTART in release %s", reference);
+        end
+    endfunction
+
+    // A STATUS error bit that the repaired RTL alone has cleared is equal
+    // again once the release clears it too or an error sets it in both
+    function automatic void track_sticky();
+        for (int bit_index = 0; bit_index < 4; bit_index++) begin
+            if (sticky_apart[bit_index] && cycle >= clear_drop_cycle + COMMAND_ACTS
+                    && (u_ref.ev_err[bit_index] || !u_ref.u_status.sticky_bits[bit_index])) begin
+                sticky_apart[bit_index] = 1'b0;
+            end
+        end
     endfunction
 
     function automatic void report_progress(input string label);
@@ -330,7 +591,7 @@ module compare_tb;
         if (u_ref.ev_sof && !u_ref.ev_first) begin
             restored_frames = restored_frames + 1;
         end
-        if (judging && ref_m_axis_tvalid && m_axis_tready) begin
+        if (judging && ref_m_axis_tvalid && m_axis_tready && !pixels_apart() && !port_head_masked()) begin
             pixels_out = pixels_out + 1;
         end
         if (!axil_clk) begin
@@ -351,6 +612,10 @@ module compare_tb;
             if (aw_fire) begin
                 note_write();
             end
+        end
+        if (repaired) begin
+            track_sticky();
+            track_pixels();
         end
 
         if (cycle % PROGRESS_STEP == 0) begin
@@ -375,6 +640,29 @@ module compare_tb;
         if (s_axil_araddr[11:2] == REG_BYPASS[11:2]) begin
             bypass_reads = bypass_reads + 1;
             read_mask = mask_new_fields ? BYPASS_BIT : '0;
+        end
+
+        // STATUS error bits that a clear dropped by the release has left apart
+        if (repaired && s_axil_araddr[11:2] == REG_STATUS[11:2] && sticky_apart != '0) begin
+            read_mask = read_mask | (32'(sticky_apart) << 8);
+            command_reads = command_reads + 1;
+        end
+
+        // The release clears SOLVER_MAX and stops the status events as the
+        // core reset pin falls. The repaired RTL clears SOLVER_MAX one edge
+        // after its reset and counts status events until then, so a read of
+        // a core register accepted up to that edge can differ. After a
+        // restart that acted in one copy alone, these registers differ until
+        // the next core reset.
+        if (repaired && (s_axil_araddr[11:2] == REG_STATUS[11:2] || s_axil_araddr[11:2] == REG_FRAME_COUNT[11:2]
+                         || s_axil_araddr[11:2] == REG_SOLVER_MAX[11:2] || s_axil_araddr[11:2] == REG_HOLD_COUNT[11:2])) begin
+            if (cycle < core_reset_fall + RESET_LAG + 1) begin
+                read_mask = '1;
+                reset_reads = reset_reads + 1;
+            end else if (pixels_apart()) begin
+                read_mask = '1;
+                command_reads = command_reads + 1;
+            end
         end
     endfunction
 
@@ -401,6 +689,11 @@ module compare_tb;
         end
         $display("compare: errors seen in release %s: SOF_EARLY %0d, LINE_SHORT %0d, LINE_LONG %0d, NO_FRAME %0d; %0d hold cycles, %0d gaps after a line's first pixel",
                  reference, errors[0], errors[1], errors[2], errors[3], hold_cycles, input_gaps);
+        if (repaired) begin
+            $display("compare: repaired RTL: %0d cycles and %0d core register reads relaxed after a reset pin fell; %0d pixels masked after a bank reload (%0d differ); %0d STATUS clears and %0d restarts dropped by release %s, %0d reads masked and %0d cycles without pixel ports after them",
+                     settling_cycles, reset_reads, reload_masked, reload_differed, clears_dropped, restarts_dropped, reference,
+                     command_reads, restart_cycles);
+        end
         $display("COMPARE PASS seed %0d: %0d cycles compared, %0d frames (%0d restored with coefficients), %0d pixels compared, %0d reads, %0d writes, %0d core and %0d register resets%s",
                  seed, judged_cycles, frames, restored_frames, pixels_out, reads, writes, core_resets, register_resets,
                  mask_new_fields ? $sformatf(", %0d ID reads, %0d reads and %0d writes of 0x02C", id_reads, bypass_reads, bypass_writes) : "");
@@ -644,7 +937,9 @@ module compare_tb;
         s_axil_bready = 1'b0;
         s_axil_arvalid = 1'b0;
         s_axil_rready = 1'b0;
+        note_register_reset();
         axil_rst_n = 1'b0;
+        register_reset_fall = cycle;
         size_known = 1'b0;
         register_resets = register_resets + 1;
         $display("compare: register reset alone at cycle %0d", cycle);
@@ -845,6 +1140,8 @@ module compare_tb;
             tick();
             if (cycle >= next_core_reset && axil_rst_n) begin
                 rst_n = 1'b0;
+                core_reset_fall = cycle;
+                restart_apart = 1'b0;
                 core_resets = core_resets + 1;
                 $display("compare: core reset alone at cycle %0d", cycle);
                 repeat (random_range(RNG_RESET, 3, 8)) begin
@@ -868,15 +1165,17 @@ module compare_tb;
         void'($value$plusargs("reference=%s", reference));
         bypass_clear = $test$plusargs("bypass_clear");
         mask_new_fields = $test$plusargs("mask_new_fields");
+        repaired = $test$plusargs("repaired");
         for (int stream = 0; stream < 6; stream++) begin
             rng[stream] = 64'h9E3779B97F4A7C15 * 64'(seed * 8 + stream + 1);
             repeat (8) begin
                 void'(random_next(stream));
             end
         end
-        $display("compare: seed %0d, %0d cycles, CANDIDATES %0d, reference release %s%s%s", seed, cycle_limit, CANDIDATES,
+        $display("compare: seed %0d, %0d cycles, CANDIDATES %0d, reference release %s%s%s%s", seed, cycle_limit, CANDIDATES,
                  reference, bypass_clear ? ", BYPASS written with bit 0 clear" : "",
-                 mask_new_fields ? ", ID version and BYPASS read data masked" : "");
+                 mask_new_fields ? ", ID version and BYPASS read data masked" : "",
+                 repaired ? ", differences of the repaired RTL expected" : "");
 
         judging = 1'b0;
         mismatch = 1'b0;
@@ -899,6 +1198,24 @@ module compare_tb;
         id_reads = 0;
         bypass_reads = 0;
         bypass_writes = 0;
+        core_reset_fall = -1000;
+        register_reset_fall = -1000;
+        settling_cycles = 0;
+        for (int stage = 0; stage <= 10; stage++) begin
+            stage_marks[stage] = '0;
+        end
+        port_marks.delete();
+        reload_masked = 0;
+        reload_differed = 0;
+        sticky_apart = '0;
+        clear_drop_cycle = 0;
+        clears_dropped = 0;
+        restart_apart = 1'b0;
+        restart_drop_cycle = 0;
+        restarts_dropped = 0;
+        restart_cycles = 0;
+        command_reads = 0;
+        reset_reads = 0;
         in_fire = 0;
         aw_fire = 0;
         w_fire = 0;

@@ -20,13 +20,14 @@ for option in "$@"; do
 done
 
 # Pick the reference and its design under test. The ECO is compared with
-# BYPASS held at 0 and with the ID version and BYPASS read data masked.
+# BYPASS held at 0, with the ID version and BYPASS read data masked, and with
+# the differences of the repaired RTL allowed (+repaired).
 if [[ "$eco" == yes ]]; then
     RELEASE=ba5b58b
     RELEASE_NAME=1.1
     DEFAULT_BUILD=build/compare-eco
     DEFAULT_RTL=$REPO/build/eco/src/rtl
-    OPTIONS=(+reference=1.1 +bypass_clear +mask_new_fields)
+    OPTIONS=(+reference=1.1 +bypass_clear +mask_new_fields +repaired)
     FAULTS=(bypass_reset:bypass_reset.pl:dhz_regfile.v bypass_invert:bypass_invert.pl:dhz_recover.v
             id_order:id_order.pl:dhz_regfile.v)
 else
@@ -198,7 +199,7 @@ fi
 # version field changes there. Every seed is expected to stop on it.
 if [[ "$eco" == yes ]]; then
     build dut "$RTL"
-    run_seeds unmasked dut +reference=1.1 +bypass_clear
+    run_seeds unmasked dut +reference=1.1 +bypass_clear +repaired
     id_mismatches=0
     for seed in "${SEEDS[@]}"; do
         if grep -q -E 'COMPARE FAIL first mismatch .*: s_axil_rdata is 44480104 in release 1.1 and 44480204 ' \

@@ -9,7 +9,7 @@ local $/;
 my $text = <STDIN>;
 my $count = 0;
 
-$count += $text =~ s/^(    assign bypass_c3 = )(c3_parity \? bank1_bypass : bank0_bypass);/$1~($2);/m;
+$count += $text =~ s/^(    assign bypass_c3 = )([^;]+);/$1~($2);/m;
 
 die "bypass_invert: $count of 1 edits applied\n" unless $count == 1;
 print $text;
