@@ -44,12 +44,12 @@
       "+test=backpressure +seed=1 +cases=build/eco/src/tests/cases",
       "+test=backpressure +seed=2 +cases=build/eco/src/tests/cases",
       "+test=stalls +cases=build/eco/src/tests/cases",
-      "+test=resets +cases=build/eco/src/tests/cases",
-      "+test=settings +cases=build/eco/src/tests/cases",
+      "+test=resets +then=reset_timing +cases=build/eco/src/tests/cases",
+      "+test=settings +then=bank_reload +cases=build/eco/src/tests/cases",
       "+test=widths +cases=build/eco/src/tests/cases",
       "+test=short_frames +then=coef_depth +cases=build/eco/src/tests/cases",
       "+test=aborted +then=low_floor +cases=build/eco/src/tests/cases",
-      "+test=collisions +then=extremes +cases=build/eco/src/tests/cases",
+      "+test=collisions +then=extremes,reset_commands +cases=build/eco/src/tests/cases",
       "+test=large +cases=build/eco/src/tests/cases"
     ]
   },

@@ -5,7 +5,7 @@ ECO_SRC = $(ECO_BUILD)/src
 ECO_SYNTH = $(ECO_BUILD)/synth
 
 # Cases whose scenarios the patch touches, written again by the patched generator
-ECO_CASES ?= collisions bypass low_floor
+ECO_CASES ?= collisions bypass low_floor bank_reload reset_commands reset_timing
 
 .PHONY: eco-src eco-xcheck
 
