@@ -254,6 +254,25 @@ proc electrical_violators {} {
 # nets that it changes from wire-load models and sees them fixed.
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set violators [electrical_violators]
+
+# Buffer macro outputs near their limit too, because the routing of this stage can add a few femtofarads to their
+# nets: an SRAM output under its limit here ended at 64.41 fF, over the 64 fF of the kit, in the final extraction
+set scene [sta::find_scene slow]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[[$pin net] capacitance $scene max] > $::env(ECO_MACRO_LOAD) * 1e-12} {
+            lappend violators [get_full_name $pin]
+        }
+    }
+}
+set violators [lsort -unique $violators]
 puts "Pins over their slew or capacitance limit: [llength $violators]"
 set index 0
 foreach name $violators {

@@ -75,7 +75,9 @@ ECO_SETUP_MARGIN ?= 0.1
 # the leaves behind the solver's gates sit up to 0.08 ns after it in run 22
 ECO_SETUP_TARGET ?= 0.08
 ECO_SKEW_LIMIT ?= 0.22
-ECO_SETTINGS = ECO_HOLD_MARGIN ECO_TREE_GAP ECO_SETUP_MARGIN ECO_SETUP_TARGET ECO_SKEW_LIMIT FILL_CELLS RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+# Load in pF above which a macro output is buffered before the ECO's own routing, 90% of the SRAMs' 64 fF limit
+ECO_MACRO_LOAD ?= 0.058
+ECO_SETTINGS = ECO_HOLD_MARGIN ECO_TREE_GAP ECO_SETUP_MARGIN ECO_SETUP_TARGET ECO_SKEW_LIMIT ECO_MACRO_LOAD FILL_CELLS RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 FINAL_SETTINGS = FILL_CELLS RCX_RULES
 
 FLOW_SDC = constraints/dhz_flow.sdc constraints/dhz_common.sdc constraints/dhz_interfaces.sdc
