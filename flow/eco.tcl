@@ -79,6 +79,108 @@ foreach corner {slow fast} {
         [mean_clock_arrival clk $corner] [mean_clock_arrival axil_clk $corner]]
 }
 
+# Take one buffer out in the database: its loads move to its input net. The resizer's remove_buffers stops here
+# with GRT-0703, because it reroutes the joined net in the global route of the routed database.
+proc drop_buffer {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "no buffer $name"
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} {
+        error "buffer $name can't be taken out"
+    }
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+# make trees holds each macro's clock 0 to 0.4 ns ahead of the registers' mean at the slow corner, and every register
+# within 0.3 ns of the earliest. The tree stage can leave a macro too early or a gate's branch too late, because it
+# hangs the macros at the gates' level and balances the gates on placement estimates.
+proc corner_arrival {pin clock corner} {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times $clock $corner]} {
+        error "no $corner arrival of $clock at [get_full_name $pin]"
+    }
+    return [sta::time_sta_ui [dict get $times $clock $corner]]
+}
+
+# Delay each macro's clock by sg13g2_buf_1 pads at its pin while it leads the mean by more than ECO_MACRO_OFFSET
+set units [expr {double([$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set iterm [$inst findITerm A_CLK]
+    set pin [sta::find_pin "[$inst getName]/A_CLK"]
+    lassign [$iterm getAvgXY] -> x y
+    for {set step 0} {$step < 3} {incr step} {
+        set offset [expr {[mean_clock_arrival clk slow] - [corner_arrival $pin clk slow]}]
+        puts [format "Macro %s clocked %.3f ns ahead of the registers' mean" [$inst getName] $offset]
+        if {$offset <= $::env(ECO_MACRO_OFFSET)} {
+            break
+        }
+        set name "[string map {. _} [$inst getName]]_clock_delay_$step"
+        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -buffer_name $name -net_name ${name}_net \
+            -location [list [expr {$x / $units}] [expr {$y / $units}]]
+        puts "  added $name"
+    }
+}
+
+# Take gate balance buffers out of the branch of the latest register while it arrives more than ECO_LATE_LIMIT
+# after the earliest one
+proc balance_buffer_above {pin} {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 6 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set source [$driver getInst]
+        if {[string match *gate_balance_* [$source getName]]} {
+            return [$source getName]
+        }
+        if {![string match sg13g2_buf_* [[$source getMaster] getName]]} {
+            return ""
+        }
+        set net [[$source findITerm A] getNet]
+    }
+    return ""
+}
+set registers [all_registers -clock_pins -clock [get_clocks clk]]
+for {set step 0} {$step < 8} {incr step} {
+    set earliest 1e9
+    set latest -1e9
+    foreach pin $registers {
+        set arrival [corner_arrival $pin clk slow]
+        set earliest [expr {min($earliest, $arrival)}]
+        if {$arrival > $latest} {
+            set latest $arrival
+            set latest_pin $pin
+        }
+    }
+    puts [format "Registers of clk at the slow corner from %.3f to %.3f ns, latest %s" $earliest $latest \
+        [get_full_name $latest_pin]]
+    if {$latest - $earliest <= $::env(ECO_LATE_LIMIT)} {
+        break
+    }
+    set balance [balance_buffer_above $latest_pin]
+    if {$balance eq ""} {
+        puts "  no gate balance buffer above [get_full_name $latest_pin]"
+        break
+    }
+    drop_buffer $balance
+    puts "  took out $balance"
+}
+
 # Setup, step 1: take out chains of the earlier stages' setup-repair buffers (rebuffer*) on paths within the
 # setup margin, where each buffer drives only another buffer. Run 22 had one of 20 sg13g2_buf_1, and one of three
 # sg13g2_buf_16 within 20 um that added 0.34 ns to the solver's cofactor paths.
@@ -110,28 +212,6 @@ foreach path_end [near_setup_paths $::env(ECO_SETUP_MARGIN)] {
 }
 puts "Setup-repair buffers in chains on paths within [format %.3f $::env(ECO_SETUP_MARGIN)] ns: [dict size $chain]"
 
-# Take one buffer out in the database: its loads move to its input net. The resizer's remove_buffers stops here
-# with GRT-0703, because it reroutes the joined net in the global route of the routed database.
-proc drop_buffer {name} {
-    set block [ord::get_db_block]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "no buffer $name"
-    }
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} {
-        error "buffer $name can't be taken out"
-    }
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $inst} {
-            $iterm disconnect
-            $iterm connect $input
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-}
 foreach name [dict keys $chain] {
     drop_buffer $name
 }

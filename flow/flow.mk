@@ -77,7 +77,11 @@ ECO_SETUP_TARGET ?= 0.08
 ECO_SKEW_LIMIT ?= 0.22
 # Load in pF above which a macro output is buffered before the ECO's own routing, 90% of the SRAMs' 64 fF limit
 ECO_MACRO_LOAD ?= 0.058
-ECO_SETTINGS = ECO_HOLD_MARGIN ECO_TREE_GAP ECO_SETUP_MARGIN ECO_SETUP_TARGET ECO_SKEW_LIMIT ECO_MACRO_LOAD FILL_CELLS RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+# Clock tree limits of make trees, kept with a margin for the ECO's own routing: a macro may lead the registers' mean
+# by at most 0.4 ns, and no register may arrive more than 0.3 ns after the earliest
+ECO_MACRO_OFFSET ?= 0.32
+ECO_LATE_LIMIT ?= 0.26
+ECO_SETTINGS = ECO_HOLD_MARGIN ECO_TREE_GAP ECO_SETUP_MARGIN ECO_SETUP_TARGET ECO_SKEW_LIMIT ECO_MACRO_LOAD ECO_MACRO_OFFSET ECO_LATE_LIMIT FILL_CELLS RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 FINAL_SETTINGS = FILL_CELLS RCX_RULES
 
 FLOW_SDC = constraints/dhz_flow.sdc constraints/dhz_common.sdc constraints/dhz_interfaces.sdc
