@@ -348,3 +348,43 @@ R12-5 low      The workload power of a bypassed frame was   ``make eco-bypass-po
                                                             and tables both by cell class and unit.
 ===== ======== ============================================ ============================================ ===========================================
 
+
+Findings on release 1.2's RTL
+-----------------------------
+
+These came from reading release 1.2's RTL against the plan's rules on shadow
+banks and resets, and from the interface description. Rows R13-1 to R13-5 were
+worked for release 1.3 (runs/14-release-13.rst).
+
+===== ======== ============================================ ============================================ ===========================================
+ID    Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ ===========================================
+R13-1 high     Two starts of frame within the pipeline's    The recovery settings are read from the bank Patched bench case ``bank_reload`` (fails
+               depth after a frame's last pixel reload that at cycle 1, before any later start of frame  on release 1.2 at pixel (24, 95) of frame
+               frame's bank while its last pixels are in    can reload it, and travel with the pixel     A); ``make compare-eco`` masks the pixels
+               recovery stages 3 to 9, so up to eight of    (doc/plan.rst, Shadow banks). Block-rate     that release 1.1 restores wrongly.
+               them leave with the later frame's airlight,  work meets a reloaded bank only behind a
+               floor or bypass.                             flush.
+R13-2 high     A register reset between the edge that       Both resets are asserted through their       Patched bench case ``reset_commands``
+               accepts a STATUS clear or RESTART and the    two-flop synchronizers. The command levels   (fails on release 1.2 with STATUS reading
+               core's sampling edge removes the command     and ``solver_max`` clear synchronously from  0x800); the mixed-bit write and
+               level, and registers read by the other       the second chain, like the settings and      metastability are not visible in zero-delay
+               domain (command levels, ``write_ready``,     status registers.                            simulation.
+               ``solver_max``) clear asynchronously.
+R13-3 high     A reset of one domain alone drops that       The same synchronizer change: every register Patched bench case ``reset_timing`` (fails
+               domain's port outputs at the moment its pin  and port output of a domain changes on a     on release 1.2 with outputs changing 2 ns
+               falls, with no clock edge and no timed path. reset only just after an edge of its own     after an edge); ``signoff`` timing of the
+                                                            clock (doc/interface.rst, Events and         reset tree from the synchronizer.
+                                                            resets).
+R13-4 medium   The interface and plan left gaps or stated   The documents state the measured behaviour,  Edges measured by a separate zero-delay
+               edges and holds that the design does not     with the repaired edges where the repair     bench on the repaired and release 1.2 RTL;
+               follow (reset release, the stall drop of     changed them.                                not a project check.
+               ``s_axis_tready``, the size-change hold,
+               COEF_VALID, HOLD_COUNT, SOLVER_MAX, the
+               command edges).
+R13-5 low      The first layout of release 1.3 (run 49)     The flow's ECO buffers every macro output    Run 51 (the ECO stage again) and
+               left one SRAM output at 64.41 fF against 64  loaded over ``ECO_MACRO_LOAD`` (58 fF)       ``signoff`` ``electrical`` in run 52.
+               fF at sign-off (``electrical``, run 50),     before its routing.
+               because the ECO's own routing lengthened a
+               net that was under its limit before.
+===== ======== ============================================ ============================================ ===========================================

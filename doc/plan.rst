@@ -673,6 +673,18 @@ buffers on near-critical paths (none in run 34). Moving a launching register
 ahead of its leaf buffer was tried and dropped (try 3 of
 runs/10-setup-eco.rst).
 
+From release 1.3 the ECO stage also holds the trees to the limits above on the
+routed extraction, before the setup steps. An SRAM whose clock leads the
+registers' mean by more than 0.32 ns (``ECO_MACRO_OFFSET``) gets
+``sg13g2_buf_1`` pads at its clock pin, one at a time, and while the latest
+register of ``clk`` trails the earliest by more than 0.26 ns
+(``ECO_LATE_LIMIT``), the gate balance buffer above it is taken out. Both
+margins leave room for the ECO's own routing. On release 1.3's layout (run 53)
+``u_coef_even`` took three pads and ``u_coef_odd`` and ``u_cur`` two each, and
+one balance buffer above eight ``u_passthru`` flops was taken out
+(runs/14-release-13.rst). The tree stage itself still clocks those SRAMs up to
+0.49 ns early.
+
 Timing in the RTL
 ~~~~~~~~~~~~~~~~~
 
