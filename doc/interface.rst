@@ -216,8 +216,10 @@ reset low for at least three cycles of its own clock while the clock runs.
 Counted from the first edge of a domain's clock after its reset pin falls as
 edge 0, every register of that domain, each port output among them, enters
 reset just after edge 1, and the registers that the other domain reads clear on
-edge 2. A transfer accepted on edge 1 or earlier is taken, and a pixel still
-inside the core when the core reset takes effect is dropped. Where two
+edge 2. A transfer accepted on edge 1 or earlier is taken, but a pixel still
+inside the core, and a write response or read data still pending, are dropped
+when the reset takes effect. A master that is not reset with the block must
+therefore not wait for a response to a transfer that met a register reset. Where two
 requests meet on one register or resource, the outcome is as follows.
 
 ================================================ ==========================================
