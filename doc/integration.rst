@@ -33,9 +33,9 @@ skew added to the uncertainty between the two clocks. The block's Liberty model
 does not show these internal paths, so the chip's own timing cannot find a
 violation of this limit: check the pin skew explicitly.
 
-The mean insertion delay from each pin to the registers of release 1.2, from
-the ECO's final database of run 37 on its final extraction
-(runs/12-bypass-eco.rst), is given below. Budget the chip's own tree against these figures. The SRAM
+The mean insertion delay from each pin to the registers of release 1.3, from
+the final database of run 53 on its final extraction (``make trees`` in run
+54, runs/14-release-13.rst), is given below. Budget the chip's own tree against these figures. The SRAM
 clock pins are clocked early on purpose, 0 to 0.4 ns before the registers'
 mean at the slow corner (doc/plan.rst, Clock trees); that offset is inside
 the block and needs nothing from the chip.
@@ -43,11 +43,12 @@ the block and needs nothing from the chip.
 ============== ============ ============
 Clock          Slow corner  Fast corner
 ============== ============ ============
-``clk``        2.063 ns     0.821 ns
-``axil_clk``   2.054 ns     0.840 ns
+``clk``        2.176 ns     0.868 ns
+``axil_clk``   2.177 ns     0.887 ns
 ============== ============ ============
 
-Release 1.1 had the same figures for ``clk`` and 2.051 and 0.839 ns for
+Release 1.2 had 2.063 and 0.821 ns for ``clk`` and 2.054 and 0.840 ns for
+``axil_clk``. Release 1.1 had the same figures for ``clk`` and 2.051 and 0.839 ns for
 ``axil_clk``. Release 1.0 had 2.103 and 2.158 ns at the slow corner and 0.844
 and 0.882 ns at the fast one.
 
@@ -152,12 +153,12 @@ ring                        Metal5 and TopMetal1, 5.0 um wide, 2.0 um apart,
 
 On the bench's sustained workload (two 128x96 frames at 8.333 ns, a pixel
 accepted in 47% of the cycles, as in the 1280x720 stream at 60 frames a
-second) the block draws 24.32 mW at the typical corner in release 1.2 (run 38), as in
-release 1.1 (run 35), against 46.91 mW in release 1.0.
+second) the block draws 25.64 mW at the typical corner in release 1.3 (run 54),
+against 24.32 mW in releases 1.1 and 1.2 and 46.91 mW in release 1.0.
 
-With BYPASS set, the same workload draws 23.62 mW on release 1.2's final
+With BYPASS set, the same workload drew 23.62 mW on release 1.2's final
 netlist, against 24.32 mW restored on the same database (run 43, ``make
-eco-bypass-power``, commit 21a36ee):
+eco-bypass-power``, commit 21a36ee). It was not measured on release 1.3:
 
 ================ ========== =========== ==========
 Figure (mW)      Bypassed   Restored    Difference
@@ -216,15 +217,13 @@ are static in each mode. Eight chains, each from ``scan_in[i]`` to
 ========== ============ ===================================================
 Chains     Clock        Length (flip-flops)
 ========== ============ ===================================================
-0          ``clk``      963
-1, 2, 5, 6 ``clk``      964 each
-3, 4       ``clk``      965 each
-7          ``axil_clk`` 127
+0, 3       ``clk``      992 each
+1, 2, 4-6  ``clk``      993 each
+7          ``axil_clk`` 125
 ========== ============ ===================================================
 
-Shift at 25 MHz on both clocks. Shift the longest chain with 965 cycles and
-more; chain 7 comes out after 127. Release 1.1 had 964 flops in chains 3 and 4
-and 126 in chain 7; the ECO of release 1.2 added one flop to each. The chains are stitched in placement order.
+Shift at 25 MHz on both clocks. Shift the longest chain with 993 cycles and
+more; chain 7 comes out after 125. The chains are stitched in placement order.
 ``views/dhz_chains.txt`` lists every chain's flip-flops in shift order.
 
 Constraints
@@ -255,8 +254,8 @@ itself:
 Views
 -----
 
-The views of release 1.2 are built by ``make eco`` into ``build/eco/flow/views``,
-from the ECO's final database, and ``make views`` builds release 1.1's into
+The views of release 1.3 are built by ``make release`` into
+``build/release/flow/views``, and ``make views`` builds release 1.1's into
 ``build/flow/views``. Both sets hold the GDS, the LEF abstract,
 Liberty timing models at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
 corners, the scan-inserted netlist, the parasitics (SPEF), the constraints

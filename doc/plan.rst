@@ -1280,7 +1280,7 @@ copy of the release files in ``build/eco/src``, and ``scripts/eco_patch.sh``
 writes it from an edited copy. ``make release`` runs the flow's own stages on
 that copy in ``build/release/flow``, with the settings of release 1.1, and
 ``signoff/dhz_patched.toml`` signs the result off with release 1.1's power
-and area goals. The repairs add about 230 flops to the recovery stages, which
+and area goals. The repairs add about 200 flops to the recovery stages, which
 release 1.2's placement holds no room or spare cells for, so the release was
 laid out again instead of patched.
 

@@ -3,7 +3,62 @@ Releases
 
 Each release is named by its commit; the repository carries no tags. A
 release is built by ``make signoff FLOW_THREADS=8`` in a clean checkout of
-its commit.
+its commit. From release 1.3 on, ``make signoff-1.1`` builds and signs off
+release 1.1 in the same checkout.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 74dc65e; the commits after it add the records of its runs. It keeps release 1.2's ports,
+registers, ID version and function, and repairs three defects of release
+1.2's RTL:
+
+* A settings bank could be loaded again for a later frame while the last
+  pixels of the frame that used it were still in recovery, when two starts of
+  frame followed within the pipeline's depth. Up to eight pixels then left
+  with the later frame's airlight, floor or bypass. The recovery settings are
+  now read at cycle 1 and travel with the pixel.
+* A register reset just after the edge that accepted a STATUS clear or a
+  CONTROL.RESTART could remove the command before the core sampled it, and
+  registers that the other domain reads (the command levels, the write
+  handshake, SOLVER_MAX) were cleared asynchronously. Both resets are now
+  asserted through their two-flop synchronizers, and the command levels and
+  SOLVER_MAX clear synchronously.
+* A reset of one domain alone changed that domain's port outputs between its
+  clock's edges. Every port output now changes on a reset only just after an
+  edge of its own clock; doc/interface.rst (Events and resets) gives the
+  edges.
+
+The RTL is release 1.1's ``rtl/`` with ``eco/bypass.patch``. The patched bench
+adds the cases ``bank_reload``, ``reset_commands`` and ``reset_timing``, each
+of which fails on release 1.2, and it expects the repaired reset timing.
+``make compare-eco`` compares the patched RTL with release 1.1 outside the
+intended differences (tests/compare/README.rst).
+
+The repaired RTL is laid out from synthesis in ``build/release/flow`` with
+release 1.1's flow, outline and settings, and signed off with
+``signoff/dhz_patched.toml``, which has release 1.1's power and area goals
+and no ECO goals. The flow's ECO gained three steps on the way
+(runs/14-release-13.rst): it buffers macro outputs loaded over 58 fF, pads
+SRAM clocks that lead the registers by more than 0.32 ns, and takes a gate
+balance buffer out of a branch that trails the earliest register by more than
+0.26 ns.
+
+Its release run is run 54, ``make signoff FLOW_THREADS=8
+SIGNOFF_FLAGS=--record`` at commit 74dc65e on the build folder of runs 49, 51
+and 53: ``SIGNOFF PASS dhz_patched: 29 passed`` (lock included),
+setup +0.050 ns and hold +0.079 ns in ``func``, 25.64 mW on the workload,
+1.0688e6 um2 of cells. Every own check passed with its bad input failing,
+except ``make trees`` on the tree stage's database, which signoff/pending
+lists. The 1280x720 pair on the final netlist ran afterwards on the same
+database (run 55), because the failing trees check stopped the recipe that
+holds it, and passed. The run did not start from an empty build folder.
+
+Release 1.2's ECO rules (``eco/bypass_eco.mk``, ``scripts/eco_checks.mk``),
+its scripts (``flow/eco_bypass.tcl`` and the other ``flow/eco_*`` files, the
+held-wire scripts) and ``signoff/dhz_bypass.toml`` stay in the tree, outside
+the build and CI. They run at commit e873a1a, which builds release 1.1, the
+ECO and both sign-off runs with ``make signoff``.
 
 Release 1.2.1, not made
 -----------------------

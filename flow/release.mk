@@ -30,6 +30,5 @@ release-rtl-checks: eco-src
 	+$(MAKE) --no-print-directory eco-xcheck compare-eco compare-eco-bad
 
 release-layout-checks: eco-src
-	+$(RELEASE_MAKE) -k scan-sim scan-sim-bad outline outline-bad trees trees-bad views-load views-load-bad \
-	    hold-classes hold-classes-bad
-	+HD_SRC=$(ECO_SRC) HD_BUILD=$(RELEASE_CHECKS)/hd_netlist $(RELEASE_MAKE) hd-netlist hd-netlist-bad
+	+HD_SRC=$(ECO_SRC) HD_BUILD=$(RELEASE_CHECKS)/hd_netlist $(RELEASE_MAKE) -k scan-sim scan-sim-bad outline \
+	    outline-bad trees trees-bad views-load views-load-bad hold-classes hold-classes-bad hd-netlist hd-netlist-bad

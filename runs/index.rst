@@ -52,4 +52,11 @@ Run   Stage        CANDIDATES WNS (ns) TNS (ns)  Hold (ns) Overflow  DRC   Cell 
 45    final        4          +0.046   0.000     +0.080    0         n/a   n/a             13-held-routing.rst
 46    check        4          n/a      n/a       n/a       n/a       n/a   n/a             13-held-routing.rst
 47    sign-off     4          +0.154   0.000     +0.091    0         0     1.0481e+06      13-held-routing.rst
+48    global route 4          -0.458   -2.828    -0.182    n/a       n/a   n/a             14-release-13.rst
+49    final        4          +0.073   0.000     +0.071    0         n/a   n/a             14-release-13.rst
+50    sign-off     4          +0.073   0.000     +0.086    0         0     1.0668e+06      14-release-13.rst
+51    final        4          +0.076   0.000     +0.070    0         n/a   n/a             14-release-13.rst
+52    sign-off     4          +0.076   0.000     +0.085    0         0     1.0669e+06      14-release-13.rst
+53    final        4          +0.050   0.000     +0.053    0         n/a   n/a             14-release-13.rst
+54    sign-off     4          +0.050   0.000     +0.079    0         0     1.0688e+06      14-release-13.rst
 ===== ============ ========== ======== ========= ========= ========= ===== =============== ======================
