@@ -28,22 +28,19 @@ Run   Command and commit                                       Result
                                                                reset rules were changed). DRC took 41 minutes.
 51    ``make release`` at d1c52d7 (``ECO_MACRO_LOAD``): the    The ECO buffered ``u_coef_odd.u_macro/A_DOUT[1]``. Final
       ECO stage and everything after it again                  +0.076 ns setup, +0.070 ns hold.
-52    ``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record``    ``SIGNOFF FAIL dhz_patched: 28 passed; failed: gatesim``.
-      at d1c52d7 on run 51's build                             Setup +0.076 ns, hold +0.085 ns, 25.62 mW, 1.0669e6 um2.
-                                                               Own checks: every one passed but ``make trees``.
+52    ``make signoff FLOW_THREADS=8``                          ``SIGNOFF FAIL dhz_patched: 28 passed; failed: gatesim``.
+      ``SIGNOFF_FLAGS=--record`` at d1c52d7 on run 51's build  Setup +0.076 ns, hold +0.085 ns, 25.62 mW, 1.0669e6 um2. Own
+                                                               checks: every one passed but ``make trees``.
 53    ``make release`` with the flow's ECO of 74dc65e (the     The ECO padded three SRAM clocks and took out one balance
-      tree steps), run from the working tree just before that  buffer. Final +0.050 ns setup, +0.053 ns hold; ``make trees``
-      commit: the ECO stage and everything after it again      passes on the final database.
-54    ``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record``    ``SIGNOFF PASS dhz_patched: 29 passed``. Setup
-                                                               +0.050 ns, hold +0.079 ns, 25.64 mW, 1.0688e6 um2. Own
-                                                               checks: ``make trees`` failed on the tree stage only;
-                                                               ``hd-netlist`` not reached.
-55    ``make hd-netlist hd-netlist-bad`` on run 53's build     1,843,200 of 1,843,200 pixels bit-exact; the
-                                                               three bad cases (an inverted output driver, two
-                                                               swapped input nets, a time-out) each failed.
-      (``make release-checks``' sub-make), at 74dc65e with
-      the fix of ``flow/release.mk``
-      at 74dc65e on run 53's build
+      tree steps), run from the working tree just before that  buffer. Final +0.050 ns setup, +0.053 ns hold; ``make
+      commit: the ECO stage and everything after it again      trees`` passes on the final database.
+54    ``make signoff FLOW_THREADS=8``                          ``SIGNOFF PASS dhz_patched: 29 passed``. Setup +0.050 ns,
+      ``SIGNOFF_FLAGS=--record`` at 74dc65e on run 53's build  hold +0.079 ns, 25.64 mW, 1.0688e6 um2. Own checks: ``make
+                                                               trees`` failed on the tree stage only; ``hd-netlist`` not
+                                                               reached.
+55    ``make hd-netlist hd-netlist-bad`` on run 53's build, in 1,843,200 of 1,843,200 pixels bit-exact; the three bad cases
+      ``make release-checks``' sub-make, at 74dc65e with the   (an inverted output driver, two swapped input nets, a
+      fix of ``flow/release.mk``                               time-out) each failed.
 ===== ======================================================== ============================================================
 
 Timing of the new layout
