@@ -156,28 +156,27 @@ accepted in 47% of the cycles, as in the 1280x720 stream at 60 frames a
 second) the block draws 25.64 mW at the typical corner in release 1.3 (run 54),
 against 24.32 mW in releases 1.1 and 1.2 and 46.91 mW in release 1.0.
 
-With BYPASS set, the same workload drew 23.62 mW on release 1.2's final
-netlist, against 24.32 mW restored on the same database (run 43, ``make
-eco-bypass-power``, commit 21a36ee). It was not measured on release 1.3:
+With BYPASS set, the same workload draws 24.94 mW on release 1.3's final
+netlist, against 25.64 mW restored on the same database (run 56, ``make
+eco-bypass-power``, commit fceb41f):
 
 ================ ========== =========== ==========
 Figure (mW)      Bypassed   Restored    Difference
 ================ ========== =========== ==========
-total            23.62      24.32       -0.70
-internal         16.21      16.50       -0.29
-switching        7.40       7.81        -0.41
-clock            11.24      11.24       0.00
-flip-flops       9.57       9.67        -0.11
-logic            2.65       3.24        -0.59
+total            24.94      25.64       -0.70
+internal         17.25      17.54       -0.29
+switching        7.67       8.08        -0.41
+clock            12.05      12.05       0.00
+flip-flops       10.04      10.15       -0.10
+logic            2.68       3.27        -0.59
 macros           0.17       0.17        0.00
 ================ ========== =========== ==========
 
 Both runs send the same two frames at the same rate, and only the second
 differs, because the first frame after a reset has no coefficients and passes
 unrestored in both. The power table of the run puts 0.10 mW of the saving in
-the recovery unit's cells and 0.59 mW in logic without a unit in its name. A
-one-off trace of that logic to the registers it feeds, which is not part of
-the repository, put 0.58 mW of it in logic that feeds only the recovery unit.
+the recovery unit's cells and 0.59 mW in logic without a unit in its name.
+Release 1.2 gave 23.62 against 24.32 mW (run 43), with the same split.
 Statistics,
 transmission, solver, the coefficient memories and the clock tree run as in a
 restored frame, so size the supply for the restored figure. The activity comes

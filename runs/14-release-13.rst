@@ -7,7 +7,7 @@ that uses it, a command lost to a register reset, and resets that reached the
 ports and the other clock domain between clock edges. The repairs add about
 200 flops to the recovery stages, so the patched RTL was laid out from
 synthesis with release 1.1's flow and settings instead of patched into release
-1.2's database. Runs 48 to 54 were made at 8 threads.
+1.2's database. Runs 48 to 56 were made at 8 threads.
 
 Runs
 ----
@@ -41,6 +41,8 @@ Run   Command and commit                                       Result
 55    ``make hd-netlist hd-netlist-bad`` on run 53's build, in 1,843,200 of 1,843,200 pixels bit-exact; the three bad cases
       ``make release-checks``' sub-make, at 74dc65e with the   (an inverted output driver, two swapped input nets, a
       fix of ``flow/release.mk``                               time-out) each failed.
+56    ``make eco-bypass-power`` and ``eco-bypass-power-bad``   24.94 mW with BYPASS set against 25.64 mW restored on run
+      at fceb41f on run 53's build                             53's final netlist; both bad copies failed.
 ===== ======================================================== ============================================================
 
 Timing of the new layout
@@ -180,5 +182,4 @@ Not run
   found runs 49, 51 and 53's stages up to date by content.
 * CI (.ci/run) passed in a clean clone with an empty HOME at commit cdfdb19,
   whose build files are those of 74dc65e, in 16 minutes.
-* ``make eco-bypass-power`` was not run on release 1.3.
 * ``CANDIDATES`` = 8 was not simulated or laid out in these runs.

@@ -59,4 +59,5 @@ Run   Stage        CANDIDATES WNS (ns) TNS (ns)  Hold (ns) Overflow  DRC   Cell 
 52    sign-off     4          +0.076   0.000     +0.085    0         0     1.0669e+06      14-release-13.rst
 53    final        4          +0.050   0.000     +0.053    0         n/a   n/a             14-release-13.rst
 54    sign-off     4          +0.050   0.000     +0.079    0         0     1.0688e+06      14-release-13.rst
+56    power        4          n/a      n/a       n/a       n/a       n/a   n/a             14-release-13.rst
 ===== ============ ========== ======== ========= ========= ========= ===== =============== ======================

@@ -53,6 +53,7 @@ unless a row says otherwise.
 | Core clock, setup | 8.333 ns at the slow corner, 5% OCV, 250 ps uncertainty | +0.050 ns in `func`, +3.609 ns in `shift` | run 54, `signoff` |
 | Hold | met at the fast corner, 50 ps uncertainty | +0.079 ns in `func`, +0.079 ns in `shift` | run 54, `signoff` |
 | Power, workload | at most 37.5 mW at the typical corner (release 1.1 goal) | 25.64 mW (release 1.2: 24.32 mW, release 1.0: 46.91 mW) | run 54, `signoff` |
+| Power, workload with BYPASS set | none | 24.94 mW, against 25.64 mW restored on the same database | run 56, `make eco-bypass-power` |
 | Cell area | at most 1,080,510 um2 | 1.0688e+06 um2 (release 1.2: 1.0481e6) | run 54, `signoff` |
 | IR drop | at most 2% | 0.083% | run 54, `signoff` |
 | Throughput, sustained workload | 1000 pixels per kcycle | 1000 | bench `test=workload` |
@@ -123,8 +124,9 @@ offset rounding (6ae0227) and the row accumulator's word add (f332847). The outl
 * `make bench-w1c-bad` runs on release 1.1's `rtl/` only.
 * The IR drop is judged with the supply fed over every TopMetal1 strap; the
   chip's bumps and grid are not known.
-* Power figures come from zero-delay simulations of the workload. The bypassed
-  workload (`make eco-bypass-power`) was not run on release 1.3.
+* Power figures come from zero-delay simulations of the workload, and the
+  bypassed workload has only its second frame bypassed. Holds inside a
+  bypassed frame are not tested.
 * Mutant survivors of the release 1.3 draw: three (`dhz_divider.v:107`, `dhz_rowacc.v:349`, `dhz_solver_core.v:844`), as in release 1.2.
 * The equivalence check compares with `scan_en` and `test_mode` low and
   leaves the `scan_out` bits out; the scan path is covered by `scan-sim`.
