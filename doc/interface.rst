@@ -70,8 +70,7 @@ reset.
 low, and it is unknown from the first reset until the first pixel leaves.
 ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``, ``s_axis_tready``,
 every register read and the raw outputs are as in release 1.0 in every cycle
-after reset, except where release 1.3 changed the behaviour (see Release 1.3
-below).
+after reset, except for the reset timing that Events and resets gives.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -116,10 +115,11 @@ Offset   Name            Access Fields
 0x030    SOLVER_MAX      RO     15:0 the most cycles that one block solve took
                                 since the core reset, leaving out cycles in
                                 which an output stall freezes the solver
-0x034    HOLD_COUNT      RO     31:0 ``clk`` cycles in which a hold, and not an
-                                output stall, keeps ``s_axis_tready`` low,
-                                whether or not a pixel is offered, since the
-                                core reset, saturating
+0x034    HOLD_COUNT      RO     31:0 ``clk`` cycles in which a hold keeps
+                                ``s_axis_tready`` low, whether or not a pixel
+                                is offered and whether or not an output stall
+                                keeps it low as well, since the core reset,
+                                saturating
 ======== =============== ====== ==================================================
 
 A write to WIDTH below 32 stores 32, and above 1280 stores 1280. HEIGHT is
@@ -135,8 +135,9 @@ edge after the start-of-frame pixel is accepted, as the error bits do.
 
 Settings (WIDTH to BYPASS) take effect at the next start of frame.
 The core copies them when it accepts a start-of-frame pixel, so a frame keeps
-the values that it started with, and so do its last block rows, which are
-solved after the next frame has begun.
+the values that it started with, its last pixels too when more starts of frame
+follow at once, and so do its last block rows, which are solved after the next
+frame has begun.
 
 Bypass
 ~~~~~~
@@ -154,25 +155,10 @@ BYPASS to 0 for the next frame.
 
 The block bypasses a frame by limiting each pixel's transmission to exactly
 1.0, for which the restore returns the input color for every airlight. Apart
-from BYPASS, the ID version and the changes of release 1.3, every port and
-register behaves as in release 1.1 in every cycle, ``m_axis_tdata`` while
-``m_axis_tvalid`` is low aside.
-
-Release 1.3
-~~~~~~~~~~~
-
-Release 1.3 keeps the ports, registers and ID version of release 1.2 and
-changes the behaviour in three places:
-
-* A frame's last pixels are restored with that frame's airlight, floor and
-  bypass even when two starts of frame follow within the pipeline's depth.
-  Release 1.2 could restore up to nine of them with the settings of the later
-  frame.
-* Each reset takes effect on an edge of its own clock, as Events and resets
-  gives. In release 1.2 the port outputs and most registers changed as soon as
-  a reset pin fell.
-* A clear or restart accepted before a register reset acts. Release 1.2 could
-  lose it when the reset fell before the core had sampled it.
+from BYPASS, the ID version, the last pixels of a frame followed at once by
+more starts of frame (Settings above) and the reset timing of Events and
+resets, every port and register behaves as in release 1.1 in every cycle,
+``m_axis_tdata`` while ``m_axis_tvalid`` is low aside.
 
 AXI4-Lite
 ~~~~~~~~~

@@ -103,10 +103,12 @@ offset rounding (6ae0227) and the row accumulator's word add (f332847). The outl
   show there, so those two effects of the old reset are covered by the
   structure alone (both resets now change only on their own clock's edges,
   and `signoff` `crossings` passes).
-* The patched bench's `bank_reload` case uses its own image, not the one of the
-  failing report: its input at (24, 95) is not 0x72A29A, so the report's
-  output values were not reproduced. The case fails on release 1.2 at that
-  pixel and passes on release 1.3.
+* The patched bench's `bank_reload` case covers 32x96 frames, each followed at
+  once by a start of frame cut after 1, 2, 3, 5, 8 or 9 pixels and then by a
+  second start of frame, with the airlight and floor, or BYPASS alone,
+  changed for the later frames. It uses its own generated images, so it
+  checks the restored pixels of those images only. It fails on release 1.2
+  (frame 2, pixel (24, 95)) and passes on release 1.3.
 * `make compare-eco`'s random stimulus does not produce two starts of frame
   right after a frame's end, nor a register reset right after a restart, so
   its masks for those differences ran only in directed trials, which were not
