@@ -278,6 +278,12 @@ for {set pass 0} {$pass < 4} {incr pass} {
 puts "Balance buffers: $balance_buffers"
 detailed_placement
 
+# Delay the macros that the gates' level leaves too early, so that the tree stage's database meets make trees as
+# well as the final one. The ECO pads them again on the routed parasitics.
+source flow/macro_clocks.tcl
+pad_macro_clocks $::env(CTS_MACRO_OFFSET) clock_pad {estimate_parasitics -placement}
+detailed_placement
+
 # Count port budgets from the built trees' mean arrival, then repair setup and hold at both corners
 set ::clock_tree_built 1
 read_sdc constraints/dhz_flow.sdc

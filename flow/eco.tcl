@@ -101,38 +101,12 @@ proc drop_buffer {name} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
 }
-# make trees holds each macro's clock 0 to 0.4 ns ahead of the registers' mean at the slow corner, and every register
-# within 0.3 ns of the earliest. The tree stage can leave a macro too early or a gate's branch too late, because it
-# hangs the macros at the gates' level and balances the gates on placement estimates.
-proc corner_arrival {pin clock corner} {
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $times $clock $corner]} {
-        error "no $corner arrival of $clock at [get_full_name $pin]"
-    }
-    return [sta::time_sta_ui [dict get $times $clock $corner]]
-}
 
-# Delay each macro's clock by sg13g2_buf_1 pads at its pin while it leads the mean by more than ECO_MACRO_OFFSET
+# The tree stage can leave a macro too early or a gate's branch too late, because it hangs the macros at the gates'
+# level and balances the gates on placement estimates. make trees holds every register within 0.3 ns of the earliest.
+source flow/macro_clocks.tcl
+pad_macro_clocks $::env(ECO_MACRO_OFFSET) clock_delay {}
 set units [expr {double([$block getDbUnitsPerMicron])}]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set iterm [$inst findITerm A_CLK]
-    set pin [sta::find_pin "[$inst getName]/A_CLK"]
-    lassign [$iterm getAvgXY] -> x y
-    for {set step 0} {$step < 3} {incr step} {
-        set offset [expr {[mean_clock_arrival clk slow] - [corner_arrival $pin clk slow]}]
-        puts [format "Macro %s clocked %.3f ns ahead of the registers' mean" [$inst getName] $offset]
-        if {$offset <= $::env(ECO_MACRO_OFFSET)} {
-            break
-        }
-        set name "[string map {. _} [$inst getName]]_clock_delay_$step"
-        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -buffer_name $name -net_name ${name}_net \
-            -location [list [expr {$x / $units}] [expr {$y / $units}]]
-        puts "  added $name"
-    }
-}
 
 # Take gate balance buffers out of the branch of the latest register while it arrives more than ECO_LATE_LIMIT
 # after the earliest one

@@ -55,7 +55,11 @@ GATE_DIRECT_LOADS ?= 0
 GATE_DIRECT_SPAN ?= 0
 GATE_BALANCE_TOLERANCE ?= 0.1
 GATE_BALANCE_PASSES ?= 8
-CTS_SETTINGS = GATE_GROUP_SPAN GATE_DIRECT_LOADS GATE_DIRECT_SPAN GATE_BALANCE_TOLERANCE GATE_BALANCE_PASSES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CLOCK_WIRE_LENGTH HOLD_MARGIN \
+# Most lead in ns of a macro's clock before the registers' mean at the slow corner after the tree stage, on
+# placement estimates: make trees allows 0.4 ns, and the routed extraction read the macros up to 0.06 ns earlier
+# than the tree stage in run 54
+CTS_MACRO_OFFSET ?= 0.3
+CTS_SETTINGS = GATE_GROUP_SPAN GATE_DIRECT_LOADS GATE_DIRECT_SPAN GATE_BALANCE_TOLERANCE GATE_BALANCE_PASSES CTS_MACRO_OFFSET CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CLOCK_WIRE_LENGTH HOLD_MARGIN \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # Routing: signals on Metal1 to Metal5; plain fill, because decap cells break Metal1 spacing in the kit's deck
@@ -141,7 +145,7 @@ $(FLOW_BUILD)/stitch.hash: $(FLOW_BUILD)/place.hash flow-force
 	    $(call flow_env,$(STITCH_SETTINGS))
 
 $(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/stitch.hash flow-force
-	@$(FLOW_HASH) $@ $< flow/cts.tcl flow/balance_gates.tcl flow/open_stage.tcl flow/routing.tcl $(FLOW_SDC) -- \
+	@$(FLOW_HASH) $@ $< flow/cts.tcl flow/balance_gates.tcl flow/macro_clocks.tcl flow/open_stage.tcl flow/routing.tcl $(FLOW_SDC) -- \
 	    $(call flow_env,$(CTS_SETTINGS))
 
 $(FLOW_BUILD)/grt.hash: $(FLOW_BUILD)/cts.hash flow-force
@@ -153,7 +157,7 @@ $(FLOW_BUILD)/drt.hash: $(FLOW_BUILD)/grt.hash flow-force
 	    $(call flow_env,$(DRT_SETTINGS))
 
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/drt.hash flow-force
-	@$(FLOW_HASH) $@ $< flow/eco.tcl flow/extract.tcl flow/open_stage.tcl flow/routing.tcl $(FLOW_SDC) -- \
+	@$(FLOW_HASH) $@ $< flow/eco.tcl flow/macro_clocks.tcl flow/extract.tcl flow/open_stage.tcl flow/routing.tcl $(FLOW_SDC) -- \
 	    $(call flow_env,$(ECO_SETTINGS))
 
 $(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/eco.hash flow-force
