@@ -12,7 +12,7 @@ compare:
 compare-bad:
 	COMPARE_BUILD=$(COMPARE_BUILD) COMPARE_THREADS=$(COMPARE_THREADS) bash tests/compare/run.sh --bad
 
-# the patched RTL of release 1.2 against release 1.1
+# the patched RTL (release 1.3) against release 1.1, random and directed seeds
 COMPARE_ECO_BUILD ?= build/compare-eco
 COMPARE_ECO_RTL ?= build/eco/src/rtl
 

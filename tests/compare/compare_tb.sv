@@ -88,6 +88,22 @@ module compare_tb;
     // pixel marks, carried beside the release's pipeline
     localparam int MARK_SETTINGS = 0;
     localparam int MARK_IDENTITY = 1;
+    localparam int MARK_AIRLIGHT = 2;
+
+    // directed trials: settings changed before a bank reload
+    localparam int RELOAD_AIRLIGHT = 0;
+    localparam int RELOAD_FLOOR = 1;
+    localparam int RELOAD_BOTH = 2;
+    localparam int RELOAD_MIN_HEIGHT = 80;
+
+    // Resets and command trials keep away from a reload trial until its
+    // marked pixels have left the port, even after long output stalls
+    localparam int RELOAD_DRAIN = 1000;
+
+    // A register reset placed this long after the register edge that accepts
+    // a command comes before the next clk edge (8.333 ns), on which the core
+    // would sample the command level.
+    localparam realtime COMMAND_RESET_OFFSETS [6] = '{0.4, 1.0, 2.5, 4.2, 6.0, 7.9};
 
     // random streams
     localparam int RNG_PIXEL = 0;
@@ -203,10 +219,12 @@ module compare_tb;
     longint      core_reset_fall;
     longint      register_reset_fall;
     longint      settling_cycles;
-    logic [1:0]  stage_marks [0:10];
-    logic [1:0]  port_marks [$];
+    logic [2:0]  stage_marks [0:10];
+    logic [2:0]  port_marks [$];
     longint      reload_masked;
     longint      reload_differed;
+    longint      floor_masked;
+    longint      floor_differed;
     logic [3:0]  sticky_apart;
     longint      clear_drop_cycle;
     longint      clears_dropped;
@@ -216,6 +234,21 @@ module compare_tb;
     longint      restart_cycles;
     longint      command_reads;
     longint      reset_reads;
+
+    // directed trials, and the switches of the bad runs that take a mask away
+    bit          directed;
+    bit          reload_unmasked;
+    bit          clear_unmasked;
+    bit          reload_running;
+    longint      reload_drain_end;
+    bit          reload_request;
+    bit          reload_active;
+    int          reload_kind;
+    longint      reload_trials [3];
+    longint      next_command_trial;
+    bit          next_command_restart;
+    longint      clear_trials;
+    longint      restart_trials;
 
     // handshakes on the coming edge, sampled on the falling edge before it
     bit          in_fire;
@@ -386,8 +419,9 @@ module compare_tb;
     //------------------------------------------------------------------
     // expected differences of the repaired RTL
 
+    // The bad run with +reload_unmasked compares every pixel
     function automatic bit port_head_masked();
-        return port_marks.size() > 0 && port_marks[0][MARK_SETTINGS];
+        return !reload_unmasked && port_marks.size() > 0 && port_marks[0][MARK_SETTINGS];
     endfunction
 
     // valid bit and bank parity of the release's pixel stages: p0, c1 to c9
@@ -433,7 +467,8 @@ module compare_tb;
     // leaves stage 1. Mark the pixels for which the bank loaded on the coming
     // edge gives the release other values. A pixel of a first frame, or a
     // passed one, has a transmission of exactly 1.0, so only two different
-    // airlights on its two reads change it.
+    // airlights on its two reads change it. A pixel marked for its floor
+    // alone carries no airlight mark.
     function automatic void mark_reload(input bit parity);
         bit air_changed;
         bit floor_changed;
@@ -442,7 +477,8 @@ module compare_tb;
         bit air_first_later;
         bit air_second_later;
         bit floor_later;
-        bit differs;
+        bit air_differs;
+        bit floor_differs;
         air_changed = u_ref.set_air !== (parity ? u_ref.bank1_air : u_ref.bank0_air);
         floor_changed = floor_level(u_ref.set_floor) !== floor_level(parity ? u_ref.bank1_floor : u_ref.bank0_floor);
         for (int stage = 1; stage <= 9; stage++) begin
@@ -453,22 +489,33 @@ module compare_tb;
                 air_second_later = stage < 9 || u_ref.stall_east;
                 floor_later = stage < 3 || (stage == 3 && u_ref.stall_east);
                 if (identity) begin
-                    differs = air_changed && !air_first_later && air_second_later;
+                    air_differs = air_changed && !air_first_later && air_second_later;
+                    floor_differs = 1'b0;
                 end else begin
-                    differs = repaired_read_done && ((air_changed && air_second_later) || (floor_changed && floor_later));
+                    air_differs = repaired_read_done && air_changed && air_second_later;
+                    floor_differs = repaired_read_done && floor_changed && floor_later;
                 end
-                if (differs) begin
+                if (air_differs || floor_differs) begin
                     stage_marks[stage][MARK_SETTINGS] = 1'b1;
+                end
+                if (air_differs) begin
+                    stage_marks[stage][MARK_AIRLIGHT] = 1'b1;
                 end
             end
         end
     endfunction
 
     // Count a masked pixel as it leaves the port
-    function automatic void count_masked(input logic [1:0] marks);
+    function automatic void count_masked(input logic [2:0] marks);
+        bit differs;
         if (marks[MARK_SETTINGS] && !pixels_apart()) begin
+            differs = ref_m_axis_tdata !== dut_m_axis_tdata;
             reload_masked = reload_masked + 1;
-            reload_differed = reload_differed + 64'(ref_m_axis_tdata !== dut_m_axis_tdata);
+            reload_differed = reload_differed + 64'(differs);
+            if (!marks[MARK_AIRLIGHT]) begin
+                floor_masked = floor_masked + 1;
+                floor_differed = floor_differed + 64'(differs);
+            end
         end
     endfunction
 
@@ -532,7 +579,9 @@ module compare_tb;
         dropped_clear = u_ref.cmd_clear & ~u_ref.u_status.clear_level;
         dropped_restart = u_ref.cmd_restart & !u_ref.u_status.restart_level;
         if (dropped_clear != '0) begin
-            sticky_apart = sticky_apart | dropped_clear;
+            if (!clear_unmasked) begin
+                sticky_apart = sticky_apart | dropped_clear;
+            end
             clear_drop_cycle = cycle;
             clears_dropped = clears_dropped + 1;
             $display("compare: the register reset drops a STATUS clear of %04b in release %s", dropped_clear, reference);
@@ -544,6 +593,12 @@ module compare_tb;
             restart_apart = 1'b1;
             restarts_dropped = restarts_dropped + 1;
             $display("compare: the register reset drops a RESTART in release %s", reference);
+
+            // Bring the next core reset forward in directed runs, because
+            // the pixel ports stay out of the comparison until it comes.
+            if (directed && next_core_reset > cycle + 20000) begin
+                next_core_reset = cycle + random_range(RNG_RESET, 2000, 20000);
+            end
         end
     endfunction
 
@@ -689,10 +744,15 @@ module compare_tb;
         end
         $display("compare: errors seen in release %s: SOF_EARLY %0d, LINE_SHORT %0d, LINE_LONG %0d, NO_FRAME %0d; %0d hold cycles, %0d gaps after a line's first pixel",
                  reference, errors[0], errors[1], errors[2], errors[3], hold_cycles, input_gaps);
+        if (directed) begin
+            $display("compare: directed trials: %0d bank reloads (%0d new airlight, %0d new floor, %0d both), %0d STATUS clears and %0d restarts cut by a register reset",
+                     reload_trials[0] + reload_trials[1] + reload_trials[2], reload_trials[RELOAD_AIRLIGHT],
+                     reload_trials[RELOAD_FLOOR], reload_trials[RELOAD_BOTH], clear_trials, restart_trials);
+        end
         if (repaired) begin
-            $display("compare: repaired RTL: %0d cycles and %0d core register reads relaxed after a reset pin fell; %0d pixels masked after a bank reload (%0d differ); %0d STATUS clears and %0d restarts dropped by release %s, %0d reads masked and %0d cycles without pixel ports after them",
-                     settling_cycles, reset_reads, reload_masked, reload_differed, clears_dropped, restarts_dropped, reference,
-                     command_reads, restart_cycles);
+            $display("compare: repaired RTL: %0d cycles and %0d core register reads relaxed after a reset pin fell; %0d pixels masked after a bank reload (%0d differ), %0d of them for the floor alone (%0d differ); %0d STATUS clears and %0d restarts dropped by release %s, %0d reads masked and %0d cycles without pixel ports after them",
+                     settling_cycles, reset_reads, reload_masked, reload_differed, floor_masked, floor_differed,
+                     clears_dropped, restarts_dropped, reference, command_reads, restart_cycles);
         end
         $display("COMPARE PASS seed %0d: %0d cycles compared, %0d frames (%0d restored with coefficients), %0d pixels compared, %0d reads, %0d writes, %0d core and %0d register resets%s",
                  seed, judged_cycles, frames, restored_frames, pixels_out, reads, writes, core_resets, register_resets,
@@ -832,13 +892,16 @@ module compare_tb;
         return heights[random_range(RNG_PIXEL, 0, 11)];
     endfunction
 
+    // With reload set, the frame asks for new settings two lines before its
+    // end, waits for them before its last pixel, and ends without a gap.
     task automatic send_frame(input int width, input int height, input int fault, input int line_gap_max,
-                              input int gap_permille);
+                              input int gap_permille, input bit reload);
         int pattern;
         int fault_line;
         int lines;
         int length;
         bit last;
+        bit final_pixel;
         pattern = random_range(RNG_PIXEL, 0, 3);
         fault_line = random_range(RNG_PIXEL, 0, height - 1);
         lines = height;
@@ -861,17 +924,34 @@ module compare_tb;
             end
             for (int x = 0; x < length; x++) begin
                 last = (x == length - 1) && !(fault == FAULT_EARLY_START && y == fault_line);
+                final_pixel = reload && last && y == lines - 1;
+                if (final_pixel) begin
+                    while (reload_request) begin
+                        gap(1);
+                    end
+                end
                 send_pixel(pixel_value(pattern, x, y), x == 0 && y == 0, last);
+                if (x == 0 && y == 0 && !reload && reload_active) begin
+                    reload_active = 1'b0;
+                    reload_running = 1'b0;
+                    reload_drain_end = cycle + RELOAD_DRAIN;
+                end
+                if (reload && x == 0 && y == lines - 2) begin
+                    reload_active = 1'b1;
+                    reload_request = 1'b1;
+                end
 
                 // gap of 1 to 5 cycles after a line's first pixel, short gaps elsewhere
-                if (x == 0 && chance(RNG_PIXEL, 300)) begin
-                    gap(random_range(RNG_PIXEL, 1, 5));
-                    input_gaps = input_gaps + 1;
-                end else if (gap_permille > 0 && chance(RNG_PIXEL, gap_permille)) begin
-                    gap(random_range(RNG_PIXEL, 1, 4));
+                if (!final_pixel) begin
+                    if (x == 0 && chance(RNG_PIXEL, 300)) begin
+                        gap(random_range(RNG_PIXEL, 1, 5));
+                        input_gaps = input_gaps + 1;
+                    end else if (gap_permille > 0 && chance(RNG_PIXEL, gap_permille)) begin
+                        gap(random_range(RNG_PIXEL, 1, 4));
+                    end
                 end
             end
-            if (line_gap_max > 0) begin
+            if (line_gap_max > 0 && !(reload && y == lines - 1)) begin
                 gap(random_range(RNG_PIXEL, 0, line_gap_max));
             end
         end
@@ -881,6 +961,31 @@ module compare_tb;
             repeat (random_range(RNG_PIXEL, 1, 6)) begin
                 send_pixel(24'(random_next(RNG_PIXEL)), 1'b0, chance(RNG_PIXEL, 300));
             end
+        end
+    endtask
+
+    // a reload trial running or draining
+    function automatic bit reload_busy();
+        return reload_running || cycle < reload_drain_end;
+    endfunction
+
+    // Reload trial: a restored frame whose airlight, floor or both are
+    // written anew while it runs, then at once a frame cut after a few pixels
+    // and, from the caller, the start of the next frame. That start loads
+    // the bank of the restored frame's parity while its last pixels are in
+    // the recovery. The floor is read at stage 3, so a new floor alone
+    // reaches those pixels only after a cut of one or two pixels.
+    task automatic reload_trial(input int width, input int height, input int line_gap_max, input int gap_permille);
+        string settings [3] = '{"airlight", "floor", "airlight and floor"};
+        int cut_pixels;
+        reload_kind = random_range(RNG_PIXEL, RELOAD_AIRLIGHT, RELOAD_BOTH);
+        cut_pixels = (reload_kind == RELOAD_FLOOR) ? random_range(RNG_PIXEL, 1, 2) : random_range(RNG_PIXEL, 1, 9);
+        reload_trials[reload_kind] = reload_trials[reload_kind] + 1;
+        $display("compare: reload trial at cycle %0d: new %s, next frame cut after %0d pixels", cycle,
+                 settings[reload_kind], cut_pixels);
+        send_frame(width, height, FAULT_NONE, line_gap_max, gap_permille, 1'b1);
+        for (int x = 0; x < cut_pixels; x++) begin
+            send_pixel(pixel_value(0, x, 0), x == 0, 1'b0);
         end
     endtask
 
@@ -895,6 +1000,7 @@ module compare_tb;
         int gap_permille;
         int line_gaps [4] = '{0, 4, 24, 200};
         int gap_rates [3] = '{0, 20, 120};
+        int trial_frame;
         s_axis_tvalid = 1'b0;
         s_axis_tdata = '0;
         s_axis_tuser = 1'b0;
@@ -907,7 +1013,17 @@ module compare_tb;
             run_length = random_range(RNG_PIXEL, 1, 6);
             line_gap_max = line_gaps[random_range(RNG_PIXEL, 0, 3)];
             gap_permille = gap_rates[random_range(RNG_PIXEL, 0, 2)];
-            repeat (run_length) begin
+
+            // Pick a frame of the run for a reload trial, neither its first nor
+            // its last. A frame of fewer than 80 lines ends before the solver
+            // has written its first coefficient row, so the input holds after
+            // its last pixel and no start can follow at once.
+            trial_frame = -1;
+            if (directed && run_length >= 3 && height >= RELOAD_MIN_HEIGHT) begin
+                trial_frame = random_range(RNG_PIXEL, 1, run_length - 2);
+            end
+
+            for (int frame = 0; frame < run_length; frame++) begin
                 // set the size through the register port before the frame starts
                 if (!size_known || request_width != width || request_height != height) begin
                     request_width = width;
@@ -917,12 +1033,21 @@ module compare_tb;
                         gap(1);
                     end
                 end
+                // Keep resets away from the trial and the frame before it,
+                // which must end cleanly for the trial frame to be restored.
+                if (frame == trial_frame - 1) begin
+                    reload_running = 1'b1;
+                end
+                if (frame == trial_frame) begin
+                    reload_trial(width, height, line_gap_max, gap_permille);
+                    continue;
+                end
                 fault = FAULT_NONE;
-                if (chance(RNG_PIXEL, 100)) begin
+                if (chance(RNG_PIXEL, 100) && frame != trial_frame - 1) begin
                     fault = random_range(RNG_PIXEL, FAULT_SHORT_LINE, FAULT_STRAY);
                     frame_faults = frame_faults + 1;
                 end
-                send_frame(width, height, fault, line_gap_max, gap_permille);
+                send_frame(width, height, fault, line_gap_max, gap_permille, 1'b0);
                 gap(chance(RNG_PIXEL, 100) ? random_range(RNG_PIXEL, 500, 6000) : random_range(RNG_PIXEL, 0, 300));
             end
         end
@@ -950,8 +1075,9 @@ module compare_tb;
         next_register_reset = cycle + random_range(RNG_RESET, reset_spacing / 2, reset_spacing * 3 / 2);
     endtask
 
+    // Register resets wait while a reload trial runs
     function automatic bit register_reset_due();
-        return cycle >= next_register_reset && rst_n;
+        return cycle >= next_register_reset && rst_n && !reload_busy();
     endfunction
 
     // One write, one read or both at once; each channel with its own delays.
@@ -1058,6 +1184,90 @@ module compare_tb;
         endcase
     endfunction
 
+    // Write the settings of a reload trial against the bank of the running
+    // frame: a new airlight, a floor far from the old one, or both. The
+    // setting that stays is written back to its bank value, because random
+    // writes during the frame have usually changed it.
+    task automatic write_reload_settings();
+        logic [23:0] frame_airlight;
+        logic [7:0] frame_floor;
+        logic [23:0] airlight;
+        logic [7:0] floor_value;
+        frame_airlight = u_ref.u_input.parity ? u_ref.bank1_air : u_ref.bank0_air;
+        frame_floor = u_ref.u_input.parity ? u_ref.bank1_floor : u_ref.bank0_floor;
+        airlight = frame_airlight;
+        floor_value = frame_floor;
+        if (reload_kind != RELOAD_FLOOR) begin
+            airlight = 24'(random_next(RNG_AXIL));
+            if (airlight == frame_airlight) begin
+                airlight = ~airlight;
+            end
+        end
+        if (reload_kind != RELOAD_AIRLIGHT) begin
+            floor_value = (floor_level(frame_floor) < 8'd128) ? 8'(random_range(RNG_AXIL, 180, 255))
+                                                              : 8'(random_range(RNG_AXIL, 0, 40));
+        end
+        access(1'b1, REG_AIRLIGHT, 32'(airlight), 4'hF, 1'b0, 12'h0);
+        access(1'b1, REG_FLOOR, 32'(floor_value), 4'hF, 1'b0, 12'h0);
+        reload_request = 1'b0;
+    endtask
+
+    // Command trial: a register reset placed just after the edge that
+    // accepts a STATUS clear or a RESTART, so that release 1.1 drops it. A
+    // read of STATUS follows a clear, to show the error bits that it left.
+    task automatic command_trial(input bit restart);
+        realtime offset;
+        int guard;
+        offset = COMMAND_RESET_OFFSETS[random_range(RNG_AXIL, 0, 5)];
+        s_axil_awaddr = restart ? REG_CONTROL : REG_STATUS;
+        s_axil_wdata = restart ? (random_next(RNG_AXIL) | 32'h1) : 32'h00000F00;
+        s_axil_wstrb = 4'hF;
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid = 1'b1;
+        guard = 0;
+        do begin
+            axil_tick();
+            guard = guard + 1;
+            if (guard > AXIL_LIMIT) begin
+                fail($sformatf("a command write did not finish in %0d register cycles", AXIL_LIMIT));
+            end
+        end while (!(aw_fire && w_fire));
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+
+        // Finish the write without a reset if a core reset has begun, to keep
+        // the two resets apart
+        if (!rst_n) begin
+            s_axil_bready = 1'b1;
+            do begin
+                axil_tick();
+            end while (!b_fire);
+            s_axil_bready = 1'b0;
+            return;
+        end
+
+        // reset the register domain before the next clk edge
+        #(offset - DRIVE_DELAY);
+        if (restart) begin
+            restart_trials = restart_trials + 1;
+            $display("compare: command trial: register reset %.1f ns after the edge that accepts a RESTART", offset);
+        end else begin
+            clear_trials = clear_trials + 1;
+            $display("compare: command trial: register reset %.1f ns after the edge that accepts a STATUS clear", offset);
+        end
+        register_reset();
+        if (!restart) begin
+            access(1'b0, 12'h0, 32'h0, 4'h0, 1'b1, REG_STATUS);
+        end
+    endtask
+
+    // A command trial waits for a quiet moment: no reload trial running,
+    // no core reset due soon, and for a clear some STATUS error bit to clear
+    function automatic bit command_trial_due();
+        return directed && cycle >= next_command_trial && !reload_busy() && rst_n && next_core_reset > cycle + 100
+               && (next_command_restart || u_ref.u_status.sticky_bits != '0);
+    endfunction
+
     initial begin : register_master
         int choice;
         longint resets_before;
@@ -1085,8 +1295,19 @@ module compare_tb;
                 end
             end else if (register_reset_due()) begin
                 register_reset();
+            end else if (reload_request) begin
+                write_reload_settings();
+            end else if (reload_active) begin
+                axil_tick();
+            end else if (command_trial_due()) begin
+                command_trial(next_command_restart);
+                next_command_restart = chance(RNG_AXIL, 500);
+                next_command_trial = cycle + random_range(RNG_AXIL, 60000, 140000);
             end else begin
                 repeat (random_range(RNG_AXIL, 0, chance(RNG_AXIL, 100) ? 400 : 30)) begin
+                    if (reload_request) begin
+                        break;
+                    end
                     axil_tick();
                 end
                 choice = random_range(RNG_AXIL, 0, 999);
@@ -1138,7 +1359,7 @@ module compare_tb;
         wait (judging);
         forever begin
             tick();
-            if (cycle >= next_core_reset && axil_rst_n) begin
+            if (cycle >= next_core_reset && axil_rst_n && !reload_busy()) begin
                 rst_n = 1'b0;
                 core_reset_fall = cycle;
                 restart_apart = 1'b0;
@@ -1166,6 +1387,9 @@ module compare_tb;
         bypass_clear = $test$plusargs("bypass_clear");
         mask_new_fields = $test$plusargs("mask_new_fields");
         repaired = $test$plusargs("repaired");
+        directed = $test$plusargs("directed");
+        reload_unmasked = $test$plusargs("reload_unmasked");
+        clear_unmasked = $test$plusargs("clear_unmasked");
         for (int stream = 0; stream < 6; stream++) begin
             rng[stream] = 64'h9E3779B97F4A7C15 * 64'(seed * 8 + stream + 1);
             repeat (8) begin
@@ -1176,6 +1400,15 @@ module compare_tb;
                  reference, bypass_clear ? ", BYPASS written with bit 0 clear" : "",
                  mask_new_fields ? ", ID version and BYPASS read data masked" : "",
                  repaired ? ", differences of the repaired RTL expected" : "");
+        if (directed) begin
+            $display("compare: directed trials");
+        end
+        if (reload_unmasked) begin
+            $display("compare: pixels marked after a bank reload compared");
+        end
+        if (clear_unmasked) begin
+            $display("compare: STATUS bits left by a dropped clear compared");
+        end
 
         judging = 1'b0;
         mismatch = 1'b0;
@@ -1207,6 +1440,17 @@ module compare_tb;
         port_marks.delete();
         reload_masked = 0;
         reload_differed = 0;
+        floor_masked = 0;
+        floor_differed = 0;
+        reload_running = 1'b0;
+        reload_drain_end = 0;
+        reload_request = 1'b0;
+        reload_active = 1'b0;
+        reload_kind = RELOAD_AIRLIGHT;
+        reload_trials = '{0, 0, 0};
+        clear_trials = 0;
+        restart_trials = 0;
+        next_command_restart = 1'b0;
         sticky_apart = '0;
         clear_drop_cycle = 0;
         clears_dropped = 0;
@@ -1239,6 +1483,7 @@ module compare_tb;
         reset_spacing = (cycle_limit / 4 < 150000) ? cycle_limit / 4 : 150000;
         next_core_reset = random_range(RNG_RESET, int'(reset_spacing / 4), int'(reset_spacing));
         next_register_reset = random_range(RNG_RESET, int'(reset_spacing / 2), int'(reset_spacing * 3 / 2));
+        next_command_trial = reset_spacing / 4;
 
         // release both resets, in either order
         repeat (random_range(RNG_RESET, 8, 12)) begin

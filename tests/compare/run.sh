@@ -45,6 +45,7 @@ RTL=$(realpath -m "${COMPARE_RTL:-$DEFAULT_RTL}")
 THREADS="${COMPARE_THREADS:-4}"
 CYCLES="${COMPARE_CYCLES:-3000000}"
 read -r -a SEEDS <<< "${COMPARE_SEEDS:-1 2 3 4 5 6 7 8}"
+read -r -a DIRECTED_SEEDS <<< "${COMPARE_DIRECTED_SEEDS:-1 2 3 4}"
 SRAM="${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 GATE="$REPO/tb/models/sg13g2_slgcp_1.v"
 
@@ -65,6 +66,7 @@ git -C "$REPO" rev-parse --git-dir > /dev/null 2>&1 || fail "$REPO is not a git 
 git -C "$REPO" cat-file -e "$RELEASE^{commit}" 2> /dev/null || fail "commit $RELEASE (release $RELEASE_NAME) is not in $REPO"
 [[ "$CYCLES" =~ ^[0-9]+$ ]] && [[ "$CYCLES" -ge 100000 ]] || fail "COMPARE_CYCLES must be a number of 100000 or more, not $CYCLES"
 [[ ${#SEEDS[@]} -gt 0 ]] || fail "no seeds in COMPARE_SEEDS"
+[[ ${#DIRECTED_SEEDS[@]} -gt 0 ]] || fail "no seeds in COMPARE_DIRECTED_SEEDS"
 mkdir -p "$BUILD" || fail "cannot make $BUILD"
 
 # Take the release RTL from git and prefix its modules
@@ -117,13 +119,14 @@ build() {
     printf 'compare: %s: built in %.0f s\n' "$name" "$(echo "$(date +%s.%N) - $start" | bc)"
 }
 
-# Run every seed of one build, THREADS at a time, and print one line each:
-# run_seeds NAME BUILD_NAME PLUSARG...
+# Run every seed of a list on one build, THREADS at a time, and print one
+# line each: run_seeds NAME BUILD_NAME SEED_LIST PLUSARG...
 # Sets passed and failed; each seed's first mismatch is in its log.
 run_seeds() {
     local name=$1
     local bench="$BUILD/$2/obj/compare_bench"
-    shift 2
+    local -n seeds=$3
+    shift 3
     local folder="$BUILD/$name"
     local seed
     local log
@@ -134,8 +137,8 @@ run_seeds() {
     mkdir -p "$folder"
     rm -f "$folder"/run.seed*.log "$folder"/run.seed*.log.code
     start=$(date +%s.%N)
-    echo "compare: $name: ${#SEEDS[@]} seeds of $CYCLES cycles, $THREADS at a time"
-    for seed in "${SEEDS[@]}"; do
+    echo "compare: $name: ${#seeds[@]} seeds of $CYCLES cycles, $THREADS at a time"
+    for seed in "${seeds[@]}"; do
         while [[ $(jobs -r -p | wc -l) -ge $THREADS ]]; do
             wait -n
         done
@@ -150,7 +153,7 @@ run_seeds() {
     wait "${pids[@]}"
     passed=0
     failed=0
-    for seed in "${SEEDS[@]}"; do
+    for seed in "${seeds[@]}"; do
         log="$folder/run.seed$seed.log"
         code=$(cat "$log.code" 2> /dev/null || echo none)
         last=$(grep -v -E '^(- |$)' "$log" | tail -n 1)
@@ -187,10 +190,78 @@ make_bad() {
 make_reference
 total_start=$(date +%s)
 
+# Check that each directed seed hit every expected difference, from the line
+# before COMPARE PASS: pixels that differ after a bank reload, with a new
+# airlight and for a new floor alone, and dropped clears and restarts.
+# Sets missed.
+check_directed() {
+    local name=$1
+    local seed
+    local line
+    local masked
+    local differed
+    local floor_differed
+    local clears
+    local restarts
+    local figures
+    local pattern='([0-9]+) pixels masked after a bank reload \(([0-9]+) differ\), ([0-9]+) of them for the floor alone \(([0-9]+) differ\); ([0-9]+) STATUS clears and ([0-9]+) restarts dropped'
+    missed=0
+    for seed in "${DIRECTED_SEEDS[@]}"; do
+        line=$(grep -v -E '^(- |$)' "$BUILD/$name/run.seed$seed.log" | tail -n 2 | head -n 1)
+        if [[ ! "$line" =~ $pattern ]]; then
+            missed=$((missed + 1))
+            echo "FAIL  $name seed $seed: the line before COMPARE PASS gives no figures of the expected differences"
+            continue
+        fi
+        masked=${BASH_REMATCH[1]}
+        differed=${BASH_REMATCH[2]}
+        floor_differed=${BASH_REMATCH[4]}
+        clears=${BASH_REMATCH[5]}
+        restarts=${BASH_REMATCH[6]}
+        figures="$masked pixels masked, $differed differ ($floor_differed for the floor alone), $clears clears and $restarts restarts dropped"
+        if [[ $differed -gt $floor_differed && $floor_differed -ge 1 && $clears -ge 1 && $restarts -ge 1 ]]; then
+            echo "PASS  $name seed $seed: $figures"
+        else
+            missed=$((missed + 1))
+            echo "FAIL  $name seed $seed: $figures; needs a differing pixel with a new airlight and one for the floor alone, a dropped clear and a dropped restart"
+        fi
+    done
+}
+
+# Check that every seed of a bad run stopped on one port: check_stop NAME PORT
+check_stop() {
+    local name=$1
+    local port=$2
+    local seed
+    local first
+    stopped=0
+    for seed in "${DIRECTED_SEEDS[@]}"; do
+        first=$(grep -m 1 'COMPARE FAIL first mismatch' "$BUILD/$name/run.seed$seed.log" 2> /dev/null)
+        if [[ "$first" == *": $port is "* ]]; then
+            stopped=$((stopped + 1))
+        else
+            echo "compare: $name seed $seed does not stop on $port: ${first:-no mismatch}"
+        fi
+    done
+    [[ $stopped -eq ${#DIRECTED_SEEDS[@]} ]] \
+        || fail "$name: $stopped of ${#DIRECTED_SEEDS[@]} directed seeds stop on $port, see $BUILD/$name"
+    echo "compare: $name: every directed seed stops on $port, first: $(grep -h -m 1 'COMPARE FAIL first mismatch' "$BUILD/$name"/run.seed*.log | head -n 1 | sed 's/^COMPARE FAIL //')"
+}
+
 if [[ "$mode" == good ]]; then
     build dut "$RTL"
-    run_seeds dut dut "${OPTIONS[@]}"
+    run_seeds dut dut SEEDS "${OPTIONS[@]}"
     [[ $failed -eq 0 ]] || fail "$failed of ${#SEEDS[@]} seeds differ from release $RELEASE_NAME ($RTL)"
+
+    # directed trials for the expected differences of the repaired RTL
+    if [[ "$eco" == yes ]]; then
+        run_seeds directed dut DIRECTED_SEEDS "${OPTIONS[@]}" +directed
+        [[ $failed -eq 0 ]] || fail "$failed of ${#DIRECTED_SEEDS[@]} directed seeds differ from release $RELEASE_NAME ($RTL)"
+        check_directed directed
+        [[ $missed -eq 0 ]] || fail "$missed of ${#DIRECTED_SEEDS[@]} directed seeds miss an expected difference"
+        echo "compare: PASS $RTL behaves as release $RELEASE_NAME in ${#SEEDS[@]} random and ${#DIRECTED_SEEDS[@]} directed seeds of $CYCLES cycles ($(( $(date +%s) - total_start )) s)"
+        exit 0
+    fi
     echo "compare: PASS $RTL behaves as release $RELEASE_NAME in ${#SEEDS[@]} seeds of $CYCLES cycles ($(( $(date +%s) - total_start )) s)"
     exit 0
 fi
@@ -199,7 +270,7 @@ fi
 # version field changes there. Every seed is expected to stop on it.
 if [[ "$eco" == yes ]]; then
     build dut "$RTL"
-    run_seeds unmasked dut +reference=1.1 +bypass_clear +repaired
+    run_seeds unmasked dut SEEDS +reference=1.1 +bypass_clear +repaired
     id_mismatches=0
     for seed in "${SEEDS[@]}"; do
         if grep -q -E 'COMPARE FAIL first mismatch .*: s_axil_rdata is 44480104 in release 1.1 and 44480204 ' \
@@ -210,6 +281,13 @@ if [[ "$eco" == yes ]]; then
     [[ $id_mismatches -eq ${#SEEDS[@]} ]] \
         || fail "unmasked: $id_mismatches of ${#SEEDS[@]} seeds stop on the ID read, see $BUILD/unmasked"
     echo "compare: unmasked: every seed stops on the ID read, first: $(grep -h -m 1 'COMPARE FAIL first mismatch' "$BUILD/unmasked"/run.seed*.log | head -n 1 | sed 's/^COMPARE FAIL //')"
+
+    # Without the bank reload mask every directed seed must stop on a pixel,
+    # and without the STATUS bits of a dropped clear on a register read.
+    run_seeds reload_unmasked dut DIRECTED_SEEDS "${OPTIONS[@]}" +directed +reload_unmasked
+    check_stop reload_unmasked m_axis_tdata
+    run_seeds clear_unmasked dut DIRECTED_SEEDS "${OPTIONS[@]}" +directed +clear_unmasked
+    check_stop clear_unmasked s_axil_rdata
 fi
 
 # each bad copy must differ from the release in at least one seed
@@ -222,7 +300,7 @@ for fault in "${FAULTS[@]}"; do
         make_bad "$name" "$script" "$file" "$REPO/rtl"
     fi
     build "bad_$name" "$BUILD/bad/$name"
-    run_seeds "bad_$name" "bad_$name" "${OPTIONS[@]}"
+    run_seeds "bad_$name" "bad_$name" SEEDS "${OPTIONS[@]}"
     mismatches=$(grep -l 'COMPARE FAIL first mismatch' "$BUILD/bad_$name"/run.seed*.log 2> /dev/null | wc -l)
     if [[ $mismatches -eq 0 ]]; then
         echo "compare: bad $name: FAIL the compare finds no mismatch"
