@@ -129,7 +129,9 @@ proc balance_buffer_above {pin} {
     }
     return ""
 }
-set registers [all_registers -clock_pins -clock [get_clocks clk]]
+set registers [lmap pin [all_registers -clock_pins -clock [get_clocks clk]] {
+    expr {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] ? [continue] : $pin}
+}]
 for {set step 0} {$step < 8} {incr step} {
     set earliest 1e9
     set latest -1e9
@@ -193,10 +195,49 @@ puts "Setup after taking out the chains:"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 
-# Setup, step 2: useful skew. A register that still misses setup and sits behind a clock gate's leaf buffer gets
+# Setup, step 2: a weak driver on a path under the target, whose output edge at the slow corner is slower than
+# ECO_DRIVER_SLEW and whose only load is a buffer at least ECO_DRIVER_DISTANCE away, gets that buffer moved beside
+# it, so that the buffer drives the long wire. The multiplier paths of run 58 had three sg13g2_o21ai_1 with 0.45 to
+# 0.5 ns edges into buffers at the far end of their wires. The extraction still holds the old wires, so the gain
+# shows only after the ECO's own routing.
+set drivers {}
+foreach path_end [near_setup_paths $::env(ECO_SETUP_TARGET)] {
+    foreach pin [[$path_end path] pins] {
+        if {[$pin instance] ne "NULL" && [get_property $pin direction] eq "output"
+                && [get_property $pin slew_max] > $::env(ECO_DRIVER_SLEW)} {
+            dict set drivers [get_full_name $pin] [sta::sta_to_db_pin $pin]
+        }
+    }
+}
+set buffers_moved 0
+dict for {name driver} $drivers {
+    set net [$driver getNet]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[$net getSigType] eq "CLOCK" || [llength $loads] != 1 || [llength [$net getBTerms]]} {
+        continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]] || [$buffer getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    lassign [$driver getAvgXY] -> x y
+    lassign [[lindex $loads 0] getAvgXY] -> bx by
+    set distance [expr {(abs($bx - $x) + abs($by - $y)) / $units}]
+    if {$distance < $::env(ECO_DRIVER_DISTANCE)} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    $buffer setLocation $dx $dy
+    incr buffers_moved
+    puts [format "  moved %s %.0f um to its driver %s" [$buffer getName] $distance $name]
+}
+puts "Buffers moved to weak drivers: $buffers_moved"
+
+# Setup, step 3: useful skew. A register that still misses setup and sits behind a clock gate's leaf buffer gets
 # its leaf delayed by sg13g2_buf_1 pads in front of that leaf buffer, one at a time, while every register of the
 # leaf keeps its launch paths above the target and its hold at the fast corner above the hold margin, and the
-# delay added to the leaf stays within ECO_SKEW_LIMIT, the room under make trees' skew limit of 0.3 ns.
+# leaf's registers arrive no later after the earliest register than ECO_LATE_LIMIT or the latest register already
+# does, so that the pads leave the skew of make trees as it is.
 proc leaf_buffer {pin} {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {$inst eq "NULL" || [set clock_pin [$inst findITerm CLK]] eq "NULL" || [$clock_pin getNet] eq "NULL"} {
@@ -246,6 +287,21 @@ foreach path_end [near_setup_paths $::env(ECO_SETUP_TARGET)] {
         puts "No gate leaf behind the setup endpoint [get_full_name [$path_end pin]]"
     }
 }
+# Latest clock arrival at the slow corner at a leaf's registers
+proc leaf_latest {buffer} {
+    set latest -1e9
+    foreach iterm [[[[[ord::get_db_block] findInst $buffer] findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set pin [sta::find_pin "[[$iterm getInst] getName]/CLK"]
+            set latest [expr {max($latest, [corner_arrival $pin clk slow])}]
+        }
+    }
+    return $latest
+}
+set arrivals [lmap pin $registers { corner_arrival $pin clk slow }]
+set earliest [tcl::mathfunc::min {*}$arrivals]
+set late_limit [expr {max($::env(ECO_LATE_LIMIT), [tcl::mathfunc::max {*}$arrivals] - $earliest)}]
+puts [format "Useful skew keeps each leaf within %.3f ns of the earliest register" $late_limit]
 set pads 0
 set units [expr {double([$block getDbUnitsPerMicron])}]
 foreach buffer [lsort [dict keys $leaves]] {
@@ -261,10 +317,11 @@ foreach buffer [lsort [dict keys $leaves]] {
         incr pads
         lassign [leaf_slacks $buffer] next_into next_out next_hold
         set step [expr {$next_into - $into}]
-        if {$added + $step > $::env(ECO_SKEW_LIMIT) || $next_out < $::env(ECO_SETUP_TARGET)
+        set late [expr {[leaf_latest $buffer] - $earliest}]
+        if {$late > $late_limit || $next_out < $::env(ECO_SETUP_TARGET)
                 || $next_hold < $::env(ECO_HOLD_MARGIN) || $step <= 0} {
             drop_buffer $name
-            puts [format "  pad %s taken out again: step %.3f ns, out %.3f ns, hold %.3f ns" $name $step $next_out \
+            puts [format "  pad %s taken out again: step %.3f ns, late %.3f ns, out %.3f ns, hold %.3f ns" $name $step $late $next_out \
                 $next_hold]
             break
         }
@@ -278,10 +335,14 @@ puts "Setup after the useful skew:"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 
-# Repair slew, capacitance and hold with the old cells locked, so that only new cells move
+
+# Repair slew, capacitance and hold with the unchanged cells locked, so that only new and moved cells move
 set locked {}
+set moved [masters]
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_insts [$inst getName]]} {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_insts $name]
+            && [dict get $before_insts $name] eq [dict get $moved $name]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -350,12 +411,19 @@ foreach name $violators {
     incr index
 }
 
-# Repair hold, keeping a setup margin, because delay cells on a shared branch also slow the long paths
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+# Repair hold, keeping a setup margin, because delay cells on a shared branch also slow the long paths. The repair
+# times its new nets without parasitics, and an sg13g2_dlygate4sd3_1 (0.87 ns at the slow corner) that it put on a
+# counter's carry chain in run 58 left that path 0.021 ns short after routing, so it takes the smaller delay cells
+# and a wider setup margin.
+set_dont_use sg13g2_dlygate4sd3_1
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) -skip_pin_swap
 
-# Take out the new delay cells that still sit on a failing setup path
-set removed {}
-foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100] {
+# Take new delay cells off the paths within ECO_SETUP_MARGIN of failing setup. The hold repair times its own new
+# nets without parasitics, and one delay cell that it put on a counter's carry chain in run 58 left that path
+# 0.021 ns short after routing. A cell goes back in when its loads' hold slack falls below ECO_HOLD_KEEP without it.
+set candidates {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 1000 \
+        -endpoint_path_count 1] {
     foreach pin [[$path_end path] pins] {
         set inst [$pin instance]
         if {$inst eq "NULL"} {
@@ -363,17 +431,36 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_cou
         }
         set name [get_full_name $inst]
         if {![dict exists $before_insts $name] && [string match sg13g2_dlygate* [get_property $inst ref_name]]} {
-            dict set removed $name 1
+            dict set candidates $name 1
         }
     }
 }
-foreach name [dict keys $removed] {
+set removed {}
+foreach name [dict keys $candidates] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
     remove_buffers $name
     if {[$block findInst $name] ne "NULL"} {
         error "remove_buffers left $name in place"
     }
+    set pins [lmap load $loads { sta::find_pin $load }]
+    set hold [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin slack_min }]]
+    if {$hold < $::env(ECO_HOLD_KEEP)} {
+        insert_buffer -buffer_cell $master -load_pins $pins -buffer_name $name -net_name ${name}_net \
+            -location [list [expr {$x / $units}] [expr {$y / $units}]]
+        puts [format "  delay cell %s kept: hold %.3f ns without it" $name $hold]
+    } else {
+        dict set removed $name 1
+    }
 }
-puts "Delay cells taken off failing setup paths: [dict size $removed]"
+puts "Delay cells taken off paths near failing setup: [dict size $removed] of [dict size $candidates]"
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

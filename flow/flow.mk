@@ -73,19 +73,24 @@ RCX_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 ECO_HOLD_MARGIN ?= 0.1
 ECO_TREE_GAP ?= 0.05
 ECO_SETUP_MARGIN ?= 0.1
+# Setup margin of the hold repair, which times its new nets without parasitics (run 58)
+ECO_HOLD_SETUP_MARGIN ?= 0.2
 # Setup target of the useful skew, on the routed extraction before the ECO's own routing, which read 0.05 ns
-# better than the final extraction in ECO try 2 (runs/10-setup-eco.rst); and the most delay that it may move one
-# gate's leaf at the slow corner, because make trees holds every register within 0.3 ns of the earliest one, and
-# the leaves behind the solver's gates sit up to 0.08 ns after it in run 22
+# better than the final extraction in ECO try 2 (runs/10-setup-eco.rst)
 ECO_SETUP_TARGET ?= 0.08
-ECO_SKEW_LIMIT ?= 0.22
+# Slowest output edge in ns of a driver on a path under the setup target before its buffer is moved to it, and
+# the least distance in um of such a move
+ECO_DRIVER_SLEW ?= 0.3
+ECO_DRIVER_DISTANCE ?= 30
 # Load in pF above which a macro output is buffered before the ECO's own routing, 90% of the SRAMs' 64 fF limit
 ECO_MACRO_LOAD ?= 0.058
 # Clock tree limits of make trees, kept with a margin for the ECO's own routing: a macro may lead the registers' mean
-# by at most 0.4 ns, and no register may arrive more than 0.3 ns after the earliest
+# by at most 0.4 ns, and no register may arrive more than 0.3 ns after the earliest, which also bounds the useful skew
 ECO_MACRO_OFFSET ?= 0.32
 ECO_LATE_LIMIT ?= 0.26
-ECO_SETTINGS = ECO_HOLD_MARGIN ECO_TREE_GAP ECO_SETUP_MARGIN ECO_SETUP_TARGET ECO_SKEW_LIMIT ECO_MACRO_LOAD ECO_MACRO_OFFSET ECO_LATE_LIMIT FILL_CELLS RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+# Least hold slack in ns at the loads of a delay cell that the ECO takes off a path near failing setup
+ECO_HOLD_KEEP ?= 0.02
+ECO_SETTINGS = ECO_HOLD_MARGIN ECO_TREE_GAP ECO_SETUP_MARGIN ECO_HOLD_SETUP_MARGIN ECO_SETUP_TARGET ECO_DRIVER_SLEW ECO_DRIVER_DISTANCE ECO_MACRO_LOAD ECO_MACRO_OFFSET ECO_LATE_LIMIT ECO_HOLD_KEEP FILL_CELLS RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 FINAL_SETTINGS = FILL_CELLS RCX_RULES
 
 FLOW_SDC = constraints/dhz_flow.sdc constraints/dhz_common.sdc constraints/dhz_interfaces.sdc
