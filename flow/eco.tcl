@@ -236,8 +236,8 @@ puts "Buffers moved to weak drivers: $buffers_moved"
 # Setup, step 3: useful skew. A register that still misses setup and sits behind a clock gate's leaf buffer gets
 # its leaf delayed by sg13g2_buf_1 pads in front of that leaf buffer, one at a time, while every register of the
 # leaf keeps its launch paths above the target and its hold at the fast corner above the hold margin, and the
-# leaf's registers arrive no later after the earliest register than ECO_LATE_LIMIT or the latest register already
-# does, so that the pads leave the skew of make trees as it is.
+# leaf's registers arrive within ECO_LATE_LIMIT of the earliest register, under make trees' skew limit of 0.3 ns.
+# The final extraction read a padded leaf 0.05 ns later than this estimate in run 61.
 proc leaf_buffer {pin} {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {$inst eq "NULL" || [set clock_pin [$inst findITerm CLK]] eq "NULL" || [$clock_pin getNet] eq "NULL"} {
@@ -298,10 +298,7 @@ proc leaf_latest {buffer} {
     }
     return $latest
 }
-set arrivals [lmap pin $registers { corner_arrival $pin clk slow }]
-set earliest [tcl::mathfunc::min {*}$arrivals]
-set late_limit [expr {max($::env(ECO_LATE_LIMIT), [tcl::mathfunc::max {*}$arrivals] - $earliest)}]
-puts [format "Useful skew keeps each leaf within %.3f ns of the earliest register" $late_limit]
+set earliest [tcl::mathfunc::min {*}[lmap pin $registers { corner_arrival $pin clk slow }]]
 set pads 0
 set units [expr {double([$block getDbUnitsPerMicron])}]
 foreach buffer [lsort [dict keys $leaves]] {
@@ -318,7 +315,7 @@ foreach buffer [lsort [dict keys $leaves]] {
         lassign [leaf_slacks $buffer] next_into next_out next_hold
         set step [expr {$next_into - $into}]
         set late [expr {[leaf_latest $buffer] - $earliest}]
-        if {$late > $late_limit || $next_out < $::env(ECO_SETUP_TARGET)
+        if {$late > $::env(ECO_LATE_LIMIT) || $next_out < $::env(ECO_SETUP_TARGET)
                 || $next_hold < $::env(ECO_HOLD_MARGIN) || $step <= 0} {
             drop_buffer $name
             puts [format "  pad %s taken out again: step %.3f ns, late %.3f ns, out %.3f ns, hold %.3f ns" $name $step $late $next_out \
