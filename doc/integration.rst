@@ -33,9 +33,9 @@ skew added to the uncertainty between the two clocks. The block's Liberty model
 does not show these internal paths, so the chip's own timing cannot find a
 violation of this limit: check the pin skew explicitly.
 
-The mean insertion delay from each pin to the registers of release 1.3, from
-the final database of run 53 on its final extraction (``make trees`` in run
-54, runs/14-release-13.rst), is given below. Budget the chip's own tree against these figures. The SRAM
+The mean insertion delay from each pin to the registers of release 1.3.1, from
+the final database of run 63 on its final extraction (``make trees`` in run
+64, runs/15-release-131.rst), is given below. Budget the chip's own tree against these figures. The SRAM
 clock pins are clocked early on purpose, 0 to 0.4 ns before the registers'
 mean at the slow corner (doc/plan.rst, Clock trees); that offset is inside
 the block and needs nothing from the chip.
@@ -43,11 +43,12 @@ the block and needs nothing from the chip.
 ============== ============ ============
 Clock          Slow corner  Fast corner
 ============== ============ ============
-``clk``        2.176 ns     0.868 ns
-``axil_clk``   2.177 ns     0.887 ns
+``clk``        2.155 ns     0.862 ns
+``axil_clk``   2.179 ns     0.889 ns
 ============== ============ ============
 
-Release 1.2 had 2.063 and 0.821 ns for ``clk`` and 2.054 and 0.840 ns for
+Release 1.3 had 2.176 and 0.868 ns for ``clk`` and 2.177 and 0.887 ns for
+``axil_clk``. Release 1.2 had 2.063 and 0.821 ns for ``clk`` and 2.054 and 0.840 ns for
 ``axil_clk``. Release 1.1 had the same figures for ``clk`` and 2.051 and 0.839 ns for
 ``axil_clk``. Release 1.0 had 2.103 and 2.158 ns at the slow corner and 0.844
 and 0.882 ns at the fast one.
@@ -153,22 +154,22 @@ ring                        Metal5 and TopMetal1, 5.0 um wide, 2.0 um apart,
 
 On the bench's sustained workload (two 128x96 frames at 8.333 ns, a pixel
 accepted in 47% of the cycles, as in the 1280x720 stream at 60 frames a
-second) the block draws 25.64 mW at the typical corner in release 1.3 (run 54),
-against 24.32 mW in releases 1.1 and 1.2 and 46.91 mW in release 1.0.
+second) the block draws 25.62 mW at the typical corner in release 1.3.1 (run
+64), against 25.64 mW in release 1.3, 24.32 mW in releases 1.1 and 1.2 and 46.91 mW in release 1.0.
 
-With BYPASS set, the same workload draws 24.94 mW on release 1.3's final
-netlist, against 25.64 mW restored on the same database (run 56, ``make
-eco-bypass-power``, commit fceb41f):
+With BYPASS set, the same workload draws 24.92 mW on release 1.3.1's final
+netlist, against 25.62 mW restored on the same database (run 65, ``make
+eco-bypass-power``, commit 96b4283):
 
 ================ ========== =========== ==========
 Figure (mW)      Bypassed   Restored    Difference
 ================ ========== =========== ==========
-total            24.94      25.64       -0.70
+total            24.92      25.62       -0.70
 internal         17.25      17.54       -0.29
-switching        7.67       8.08        -0.41
-clock            12.05      12.05       0.00
-flip-flops       10.04      10.15       -0.10
-logic            2.68       3.27        -0.59
+switching        7.66       8.07        -0.41
+clock            12.06      12.06       0.00
+flip-flops       10.05      10.16       -0.10
+logic            2.65       3.24        -0.59
 macros           0.17       0.17        0.00
 ================ ========== =========== ==========
 
@@ -176,7 +177,8 @@ Both runs send the same two frames at the same rate, and only the second
 differs, because the first frame after a reset has no coefficients and passes
 unrestored in both. The power table of the run puts 0.10 mW of the saving in
 the recovery unit's cells and 0.59 mW in logic without a unit in its name.
-Release 1.2 gave 23.62 against 24.32 mW (run 43), with the same split.
+Release 1.3 gave 24.94 against 25.64 mW (run 56) and release 1.2 23.62
+against 24.32 mW (run 43), with the same split.
 Statistics,
 transmission, solver, the coefficient memories and the clock tree run as in a
 restored frame, so size the supply for the restored figure. The activity comes
@@ -253,7 +255,7 @@ itself:
 Views
 -----
 
-The views of release 1.3 are built by ``make release`` into
+The views of release 1.3.1 are built by ``make release`` into
 ``build/release/flow/views``, and ``make views`` builds release 1.1's into
 ``build/flow/views``. Both sets hold the GDS, the LEF abstract,
 Liberty timing models at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)

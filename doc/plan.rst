@@ -615,6 +615,18 @@ holds each macro between 0 and 0.4 ns before the registers' mean at the slow
 corner and between 0 and 0.2 ns at the fast one, and ``make hold-classes``
 counts the hold cells that remain at the macro inputs.
 
+Once the gates are balanced, the gates' level can lie more than 0.4 ns ahead
+of the registers' mean at the slow corner, because balancing delays the early
+gates and leaves the macros where they are. The tree stage therefore pads
+each macro whose clock leads the mean by more than 0.3 ns
+(``CTS_MACRO_OFFSET``, on placement estimates) with ``sg13g2_buf_1`` cells at
+its clock pin, at most three, one at a time. On release 1.3's placement
+``u_coef_even`` and ``u_coef_odd`` took three pads, ``u_cur`` two and
+``u_trans`` one, which left the five SRAMs 0.189 to 0.270 ns ahead at the slow
+corner and 0.070 to 0.108 ns at the fast one (run 57). The routed extraction
+reads the macros up to 0.06 ns earlier than the tree stage, so the ECO stage
+checks them again.
+
 The insertion delay follows from the die. The ``clk`` pin sits in the south
 channel mouth, about 700 um from the core center, and the farthest gates lie
 about 980 um west or east and 700 um north or south of it, so the tree spans
@@ -660,10 +672,15 @@ on purpose. A register that still misses setup on the routed extraction, and
 sits behind a gate's leaf buffer, gets ``sg13g2_buf_1`` pads (``eco_skew_*``)
 in front of that leaf buffer, one at a time, while every register of the leaf
 keeps its own launch paths above the target and its hold at the fast corner
-above 0.1 ns. The delay added to one leaf stays within 0.22 ns
-(``ECO_SKEW_LIMIT``), because the 300 ps skew limit above still holds for
-every register, and the solver's leaves lie up to 0.08 ns after the earliest
-register (run 23). The pads stop with the gate. On the layout of run 27 the
+above 0.1 ns. The leaf's registers must also stay within 0.26 ns
+(``ECO_LATE_LIMIT``) of the earliest register, macros left out, because the
+300 ps skew limit above holds for every register. The estimate holds no
+parasitics for the pads' nets, and the final extraction read a padded leaf
+about 0.05 ns later (run 62), which the 0.04 ns left below the limit covers
+only just. Up to the first layout of release 1.3 a fixed limit of 0.22 ns on
+the delay added to a leaf stood in for that rule, and in run 58 it let the
+multiplier's capturing leaves become the latest registers, 0.347 ns after the
+earliest on the final extraction. The pads stop with the gate. On the layout of run 27 the
 capturing leaves of ``even_din`` (``u_solver.u_core.u_cg_offset``) took two
 pads each, the limit, and the cofactor leaves one (runs/10-setup-eco.rst); on
 the release layout, run 34, one leaf of ``u_rowacc.u_cg_work`` and one of
@@ -679,11 +696,26 @@ registers' mean by more than 0.32 ns (``ECO_MACRO_OFFSET``) gets
 ``sg13g2_buf_1`` pads at its clock pin, one at a time, and while the latest
 register of ``clk`` trails the earliest by more than 0.26 ns
 (``ECO_LATE_LIMIT``), the gate balance buffer above it is taken out. Both
-margins leave room for the ECO's own routing. On release 1.3's layout (run 53)
-``u_coef_even`` took three pads and ``u_coef_odd`` and ``u_cur`` two each, and
-one balance buffer above eight ``u_passthru`` flops was taken out
-(runs/14-release-13.rst). The tree stage itself still clocks those SRAMs up to
-0.49 ns early.
+margins leave room for the ECO's own routing. On release 1.3's first layout
+(run 53) ``u_coef_even`` took three pads and ``u_coef_odd`` and ``u_cur`` two
+each. Since the tree stage pads the macros itself (run 57), the ECO stage of
+runs 61 and 63 found every SRAM 0.196 to 0.272 ns ahead and padded none.
+
+Two more setup steps follow from run 58, whose first ECO ended 0.021 ns
+short. A weak driver on a path under the setup target, whose output edge at
+the slow corner is slower than 0.3 ns (``ECO_DRIVER_SLEW``) and whose only
+load is a buffer at least 30 um away (``ECO_DRIVER_DISTANCE``), gets that
+buffer moved beside it, so that the buffer drives the long wire. On the
+multiplier's add three ``sg13g2_o21ai_1`` had 0.45 to 0.55 ns edges into
+placement buffers 116 to 147 um away. The routed extraction still holds the
+old wires, so the step's gain shows only after the ECO's own routing. The
+path read -0.002 ns on the final extraction of run 58, with two pads on each
+capturing leaf, and at least +0.125 ns in run 63 with one pad each, where the
+worst path is in ``u_trans_unit``. The hold repair also
+works without ``sg13g2_dlygate4sd3_1`` and keeps 0.2 ns of setup
+(``ECO_HOLD_SETUP_MARGIN``), because it times its new nets without
+parasitics. In run 58 it put one such cell (0.87 ns at the slow corner) on the
+carry chain of ``hold_count``, which missed setup by 0.021 ns after routing.
 
 Timing in the RTL
 ~~~~~~~~~~~~~~~~~

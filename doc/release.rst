@@ -6,6 +6,30 @@ release is built by ``make signoff FLOW_THREADS=8`` in a clean checkout of
 its commit. From release 1.3 on, ``make signoff-1.1`` builds and signs off
 release 1.1 in the same checkout.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is commit 96b4283; the commits after it add the records of its
+runs. It keeps release 1.3's RTL, patch, bench and function, and lays them
+out again with two changes of the flow (runs/15-release-131.rst):
+
+* The tree stage pads each SRAM clock that leads the registers' mean by more
+  than 0.3 ns at the slow corner, so that ``make trees`` now passes on the
+  tree stage's database as well as on the final one.
+* The ECO stage moves a buffer beside its weak driver on a path under the
+  setup target, repairs hold without the largest delay cell and with 0.2 ns
+  of setup margin, and keeps each leaf that useful skew pads within 0.26 ns
+  of the earliest register.
+
+The build began in an empty build folder (run 58); the ECO stage and the
+stages after it were made again by content at ac31e61 and 96b4283 (runs 61
+and 63). Its release run is run 64, ``make signoff FLOW_THREADS=8
+SIGNOFF_FLAGS=--record`` at commit 96b4283: ``SIGNOFF PASS dhz_patched: 29
+passed`` (lock included), setup +0.125 ns and hold +0.095 ns in ``func``,
+25.62 mW on the workload, 1.0690e6 um2 of cells, and every own check passed
+with its bad input failing. ``make compare-eco`` now also runs four directed
+seeds that exercise the bank-reload and dropped-command masks.
+
 Release 1.3
 -----------
 

@@ -60,4 +60,13 @@ Run   Stage        CANDIDATES WNS (ns) TNS (ns)  Hold (ns) Overflow  DRC   Cell 
 53    final        4          +0.050   0.000     +0.053    0         n/a   n/a             14-release-13.rst
 54    sign-off     4          +0.050   0.000     +0.079    0         0     1.0688e+06      14-release-13.rst
 56    power        4          n/a      n/a       n/a       n/a       n/a   n/a             14-release-13.rst
+57    clock tree   4          -0.369   -1.606    +0.045    n/a       n/a   n/a             15-release-131.rst
+58    final        4          -0.021   -0.023    +0.097    0         n/a   n/a             15-release-131.rst
+59    eco          4          -0.012   -0.012    n/a       n/a       n/a   n/a             15-release-131.rst
+60    eco          4          -0.081   n/a       n/a       n/a       n/a   n/a             15-release-131.rst
+61    final        4          +0.128   0.000     +0.097    0         n/a   n/a             15-release-131.rst
+62    check        4          n/a      n/a       n/a       n/a       n/a   n/a             15-release-131.rst
+63    final        4          +0.125   0.000     +0.100    0         n/a   n/a             15-release-131.rst
+64    sign-off     4          +0.125   0.000     +0.095    0         0     1.0690e+06      15-release-131.rst
+65    power        4          n/a      n/a       n/a       n/a       n/a   n/a             15-release-131.rst
 ===== ============ ========== ======== ========= ========= ========= ===== =============== ======================

@@ -43,16 +43,16 @@ dhz_patched,bench_latency_cycles,11
 dhz_patched,bench_passthrough_cycles,2
 dhz_patched,bench_pixels_per_kcycle,1000
 dhz_patched,bench_solver_cycles,276
-dhz_patched,cell_area_um2,1.0688e+06
+dhz_patched,cell_area_um2,1.06904e+06
 dhz_patched,core_area_um2,2.74979e+06
 dhz_patched,die_area_um2,2.93463e+06
-dhz_patched,excepted_endpoints,1951
+dhz_patched,excepted_endpoints,1948
 dhz_patched,exceptions,10
-dhz_patched,hold_slack_ns,0.079444
+dhz_patched,hold_slack_ns,0.095188
 dhz_patched,max_delays_ns,48.333
 dhz_patched,period_ns,8.333
-dhz_patched,power_mw,25.6371
-dhz_patched,setup_slack_ns,0.049898
+dhz_patched,power_mw,25.6181
+dhz_patched,setup_slack_ns,0.12531
 dhz_patched,synth_cells,111291
-dhz_patched,timed_endpoints,32285
-dhz_patched,wire_length_um,3.34136e+06
+dhz_patched,timed_endpoints,32282
+dhz_patched,wire_length_um,3.34205e+06

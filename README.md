@@ -8,14 +8,17 @@ it goes to the video DMA. It is hardened as one flat IHP SG13G2 block with a
 120 MHz core clock, five SRAM macros and a register interface on a 60 MHz
 clock.
 
-![Routed design](runs/14-routed.png)
+![Routed design](runs/15-routed.png)
 
-The routed database of release 1.3 (run 53): standard cells in blue, the
+The routed database of release 1.3.1 (run 63): standard cells in blue, the
 clock gates, leaf buffers and tree in orange, the five SRAM macros in grey and
 pins in red.
 
-**Status: release 1.3, signed off by the sign-off command, with one own check open.** Release 1.3 repairs three defects of
-release 1.2's RTL and lays the repaired RTL out anew (doc/release.rst):
+**Status: release 1.3.1, signed off by the sign-off command, with every own
+check passing.** Release 1.3 repairs three defects of release 1.2's RTL and
+lays the repaired RTL out anew, and release 1.3.1 lays the same RTL out again
+from an empty build folder with a tree stage and an ECO stage that meet every
+tree limit (doc/release.rst):
 
 * A frame's last pixels keep their own airlight, floor and bypass when two
   starts of frame follow within the pipeline's depth. The recovery settings are
@@ -29,10 +32,14 @@ release 1.2's RTL and lays the repaired RTL out anew (doc/release.rst):
 
 The RTL is release 1.1's `rtl/` with `eco/bypass.patch`, which holds release
 1.2's bypass and these repairs. `make signoff` lays it out from synthesis in
-`build/release/flow` and signs it off with `signoff/dhz_patched.toml`. Its
-run is run 54, `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record` at commit
-74dc65e, on the build folder of runs 49, 51 and 53, in which make found
-every stage up to date by content. It gave `SIGNOFF PASS dhz_patched: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check passed with its bad input failing except `make trees`, which fails on the tree stage's database and passes on the final one (Open, below). `hd-netlist` did not run in run 54, because the failing trees check stopped that recipe, and passed on the same database in run 55.
+`build/release/flow` and signs it off with `signoff/dhz_patched.toml`. The
+build began in an empty build folder (run 58, `make release-place` at 9d310b1
+and `make signoff` at 176cea7), and the stages that the flow changes of
+ac31e61 and 96b4283 touched were made again by content (runs 61 and 63). Its
+release run is run 64, `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record`
+at commit 96b4283: `SIGNOFF PASS dhz_patched: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check passed with its bad input failing, `make trees` on the tree stage's database and on the final one among them.
+Release 1.3's first layout (commit 74dc65e, run 54) also passed sign-off, but
+`make trees` failed there on the tree stage's database.
 
 Release 1.2 (commit 174e3db) was an ECO on release 1.1's database and was not
 signed off (one ECO goal missed, runs/12-bypass-eco.rst). Its ECO rules and
@@ -45,30 +52,30 @@ that commit. Releases are named by their commits; the repository has no tags.
 
 ## Targets and results
 
-The figures are those of release 1.3 (`signoff/dhz_patched.toml`, run 54)
+The figures are those of release 1.3.1 (`signoff/dhz_patched.toml`, run 64)
 unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.333 ns at the slow corner, 5% OCV, 250 ps uncertainty | +0.050 ns in `func`, +3.609 ns in `shift` | run 54, `signoff` |
-| Hold | met at the fast corner, 50 ps uncertainty | +0.079 ns in `func`, +0.079 ns in `shift` | run 54, `signoff` |
-| Power, workload | at most 37.5 mW at the typical corner (release 1.1 goal) | 25.64 mW (release 1.2: 24.32 mW, release 1.0: 46.91 mW) | run 54, `signoff` |
-| Power, workload with BYPASS set | none | 24.94 mW, against 25.64 mW restored on the same database | run 56, `make eco-bypass-power` |
-| Cell area | at most 1,080,510 um2 | 1.0688e+06 um2 (release 1.2: 1.0481e6) | run 54, `signoff` |
-| IR drop | at most 2% | 0.083% | run 54, `signoff` |
+| Core clock, setup | 8.333 ns at the slow corner, 5% OCV, 250 ps uncertainty | +0.125 ns in `func`, +3.619 ns in `shift` (release 1.3: +0.050 ns) | run 64, `signoff` |
+| Hold | met at the fast corner, 50 ps uncertainty | +0.095 ns in `func`, +0.095 ns in `shift` | run 64, `signoff` |
+| Power, workload | at most 37.5 mW at the typical corner (release 1.1 goal) | 25.62 mW (release 1.3: 25.64 mW, release 1.2: 24.32 mW, release 1.0: 46.91 mW) | run 64, `signoff` |
+| Power, workload with BYPASS set | none | 24.92 mW, against 25.62 mW restored on the same database | run 65, `make eco-bypass-power` |
+| Cell area | at most 1,080,510 um2 | 1.0690e+06 um2 (release 1.3: 1.0688e6, release 1.2: 1.0481e6) | run 64, `signoff` |
+| IR drop | at most 2% | 0.078% | run 64, `signoff` |
 | Throughput, sustained workload | 1000 pixels per kcycle | 1000 | bench `test=workload` |
 | Pixel latency without backpressure | at most 12 cycles | 11 | bench `test=workload` |
 | Pass-through latency | exactly 2 cycles | 2 | bench `test=workload` |
 | Solver time per block | at most 450 cycles | 276 | bench `test=workload` |
 | Input holds | none | 0 cycles | bench `test=workload` |
 | Candidate transmissions | planned 8, 4 to 12 accepted | 4 (ID bits 7:0) | `rtl/dhz.v` |
-| Outline | 1.4 to 1 from 52% utilization | die 2,027.04 x 1,447.74 um, as release 1.0 | run 54, `make outline` |
-| Clock trees | means within 150 ps, skew at most 300 ps, insertion at most 2.4 ns slow and 1.2 ns fast, SRAMs 0 to 0.4 ns early (0.2 ns fast) | final: `clk` skew 0.288 ns, SRAMs 0.195 to 0.301 ns early (slow), 0.088 to 0.126 ns (fast); insertion `clk` 2.176 / 0.868, `axil_clk` 2.177 / 0.887 ns (slow / fast). **The tree stage's database misses** the SRAM limits (signoff/pending) | run 54, `make trees` |
-| Scan | every chain shifts its length | chains of 992 and 993 flops on `clk`, 125 on `axil_clk` | run 54, `make scan-sim` |
-| Coverage | 90% of lines and branches | 99.70% of lines, 99.38% of branches | run 54, `signoff` |
-| Mutants | at least 30 of 30 and 16 of 20 (release 1.1) | 30 of 30, 17 of 20 on the sign-off draw | run 54, `signoff` |
-| Function against release 1.1 | every output every cycle with BYPASS at 0, outside the intended differences of release 1.3 (tests/compare/README.rst) | 8 of 8 seeds, 24 million cycles | run 54, `make compare-eco` |
-| 1280x720 pair on the final netlist | bit-exact against the model | 1,843,200 of 1,843,200 pixels bit-exact (patched bench, model and cases) | run 54, `make hd-netlist` |
+| Outline | 1.4 to 1 from 52% utilization | die 2,027.04 x 1,447.74 um, as release 1.0 | run 64, `make outline` |
+| Clock trees | means within 150 ps, skew at most 300 ps, insertion at most 2.4 ns slow and 1.2 ns fast, SRAMs 0 to 0.4 ns early (0.2 ns fast) | final: `clk` skew 0.284 ns, SRAMs 0.197 to 0.272 ns early (slow), 0.087 to 0.119 ns (fast); insertion `clk` 2.155 / 0.862, `axil_clk` 2.179 / 0.889 ns (slow / fast). Tree stage: skew 0.228 ns, SRAMs 0.189 to 0.270 ns early (slow), 0.070 to 0.108 ns (fast) | run 64, `make trees` |
+| Scan | every chain shifts its length | chains of 992 and 993 flops on `clk`, 125 on `axil_clk` | run 64, `make scan-sim` |
+| Coverage | 90% of lines and branches | 99.70% of lines, 99.38% of branches | run 64, `signoff` |
+| Mutants | at least 30 of 30 and 16 of 20 (release 1.1) | 30 of 30, 17 of 20 on the sign-off draw | run 64, `signoff` |
+| Function against release 1.1 | every output every cycle with BYPASS at 0, outside the intended differences of release 1.3 (tests/compare/README.rst) | 8 random and 4 directed seeds of 3 million cycles; the directed seeds masked 34 to 60 pixels after bank reloads and saw 9 to 13 dropped clears and 7 to 17 dropped restarts each | run 64, `make compare-eco` |
+| 1280x720 pair on the final netlist | bit-exact against the model | 1,843,200 of 1,843,200 pixels bit-exact (patched bench, model and cases) | run 64, `make hd-netlist` |
 
 ## RTL freeze and outline
 
@@ -91,13 +98,13 @@ offset rounding (6ae0227) and the row accumulator's word add (f332847). The outl
 
 ## Open
 
-* `trees` (signoff/pending): `make trees` fails on the tree stage's database
-  (`build/release/flow/cts.odb`), where `u_coef_even`, `u_coef_odd` and
-  `u_cur` are clocked 0.44 to 0.49 ns ahead of the registers' mean at the slow
-  corner (limit 0.4 ns) and two of them 0.203 and 0.212 ns at the fast corner
-  (limit 0.2 ns). The flow's ECO pads their clock pins, and the final database
-  passes every tree limit. Moving them later in the tree stage means a layout
-  from the tree on again, which was not run.
+* The useful skew of the ECO keeps each padded leaf within 0.26 ns of the
+  earliest register on its own estimate, which read a padded leaf 0.05 ns
+  early against the final extraction (run 62). Release 1.3.1's final `clk`
+  skew is 0.284 ns against the limit of 0.3 ns.
+* The ECO's step that moves a buffer to its weak driver is judged only after
+  the ECO's routing, because the extraction that the ECO times still holds
+  the old wires (runs/15-release-131.rst).
 * The repairs were judged in zero-delay simulation. A settings write mixed by
   a register reset and the metastable sampling that release 1.2 allowed can't
   show there, so those two effects of the old reset are covered by the
@@ -109,10 +116,13 @@ offset rounding (6ae0227) and the row accumulator's word add (f332847). The outl
   changed for the later frames. It uses its own generated images, so it
   checks the restored pixels of those images only. It fails on release 1.2
   (frame 2, pixel (24, 95)) and passes on release 1.3.
-* `make compare-eco`'s random stimulus does not produce two starts of frame
-  right after a frame's end, nor a register reset right after a restart, so
-  its masks for those differences ran only in directed trials, which were not
-  committed (tests/compare/README.rst).
+* `make compare-eco`'s random seeds do not produce two starts of frame right
+  after a frame's end, nor a register reset right after a restart, so those
+  masks are exercised by its four directed seeds alone. `make
+  compare-eco-bad` shows that the bank-reload and clear masks hide real
+  differences, but has no such run for the dropped restart, whose first
+  difference is not always on a pixel or a register read
+  (tests/compare/README.rst).
 * A pixel accepted on the two `clk` edges before a core reset takes effect is
   dropped, and a write or read accepted on the `axil_clk` edge before a
   register reset takes effect loses its response. The documents say so; a
@@ -121,15 +131,16 @@ offset rounding (6ae0227) and the row accumulator's word add (f332847). The outl
   that frame restored, and the next one is a first frame (doc/interface.rst,
   Events and resets); this is as in release 1.2.
 * The flat synthesis maps a unit differently when other RTL changes: release
-  1.3's global route read -0.648 ns on the solver's multiplier add, which the
-  flow's ECO closed after routing (runs/14-release-13.rst).
+  1.3's global route read -0.648 ns (-0.665 ns in release 1.3.1) on the
+  solver's multiplier add, which the flow's ECO closes after routing
+  (runs/14-release-13.rst, runs/15-release-131.rst).
 * `make bench-w1c-bad` runs on release 1.1's `rtl/` only.
 * The IR drop is judged with the supply fed over every TopMetal1 strap; the
   chip's bumps and grid are not known.
 * Power figures come from zero-delay simulations of the workload, and the
   bypassed workload has only its second frame bypassed. Holds inside a
   bypassed frame are not tested.
-* Mutant survivors of the release 1.3 draw: three (`dhz_divider.v:107`, `dhz_rowacc.v:349`, `dhz_solver_core.v:844`), as in release 1.2.
+* Mutant survivors of the release 1.3.1 draw: three (`dhz_divider.v:107`, `dhz_rowacc.v:349`, `dhz_solver_core.v:844`), as in release 1.2.
 * The equivalence check compares with `scan_en` and `test_mode` low and
   leaves the `scan_out` bits out; the scan path is covered by `scan-sim`.
 
@@ -138,8 +149,8 @@ offset rounding (6ae0227) and the row accumulator's word add (f332847). The outl
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of CI (`.ci/run`): model self-tests, the sign-off command on the sources, bench, coverage and mutants of releases 1.1 and 1.3, and release 1.3's flow through placement with the early constraint check and the floorplan check with its bad input |
-| `make signoff` | release 1.3: the patched copy (`eco-src`), the flow from synthesis to GDS and the views in `build/release/flow` (`make release`), then `signoff run signoff/dhz_patched.toml` with every group and the own checks beside it (`make release-checks`); hours. A release run adds `SIGNOFF_FLAGS=--record`, which writes runs/signoff.csv |
-| `make release-checks` | the own checks of release 1.3: `hd`, `eco-xcheck`, `compare-eco` on the patched RTL, and `scan-sim`, `outline`, `trees`, `views-load`, `hold-classes` and `hd-netlist` on its database, each with its bad input |
+| `make signoff` | release 1.3.1: the patched copy (`eco-src`), the flow from synthesis to GDS and the views in `build/release/flow` (`make release`), then `signoff run signoff/dhz_patched.toml` with every group and the own checks beside it (`make release-checks`); hours. A release run adds `SIGNOFF_FLAGS=--record`, which writes runs/signoff.csv |
+| `make release-checks` | the own checks of release 1.3.1: `hd`, `eco-xcheck`, `compare-eco` on the patched RTL, and `scan-sim`, `outline`, `trees`, `views-load`, `hold-classes` and `hd-netlist` on its database, each with its bad input |
 | `make signoff-1.1` | release 1.1 from `rtl/` to GDS and the views in `build/flow`, `signoff run signoff/dhz.toml` and `make own-checks` |
 | `make compare-eco` | the patched RTL against release 1.1 (from git), every output in every cycle, BYPASS kept at 0 and the intended differences of release 1.3 masked |
 | `make eco-bypass-power` | the workload with BYPASS set and the restored workload on release 1.3's final netlist, each by the sign-off power check, as a table by cell class and unit |
